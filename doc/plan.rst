@@ -1,0 +1,610 @@
+Chindwin-PBCH design specification
+==================================
+
+Chindwin-PBCH is the broadcast-channel blind decoder of a 130 nm modem SoC for
+meters and trackers. It takes equalized PBCH resource elements (REs) for LTE-M or
+NB-IoT from the demodulator, accumulates their repetitions coherently, tries every
+frame-offset hypothesis, decodes each hypothesis with a tail-biting Viterbi decoder
+for the K=7, rate-1/3 code and a four-path list traceback, and reports one result
+per hypothesis. It is one flat block on IHP SG13G2 with seven single-port SRAMs,
+timed at 137 MHz (7.30 ns). The ports, registers and result fields are in the
+interface specification. This page defines the function bit by bit, the units and
+their pipeline, the clocks and resets, and the floorplan.
+
+The reference model in ``model/`` implements this page exactly, and the testbench
+compares the block against it.
+
+Standards and their terms
+-------------------------
+
+The block follows the convolutional coding chain of 3GPP TS 36.212, "Multiplexing
+and channel coding", sections 5.1.1 (CRC), 5.1.3.1 (tail-biting convolutional
+coding), 5.1.4.2 (rate matching for convolutionally coded channels) and 5.3.1
+(broadcast channel), and the Gold sequence of 3GPP TS 36.211, "Physical channels
+and modulation", section 7.2. The NB-IoT broadcast channel uses the same chain
+with a 34-bit payload (TS 36.212, section 6.4.1).
+
+.. list-table:: Standard-dependent sizes
+   :header-rows: 1
+
+   * - quantity
+     - LTE-M (mode 0)
+     - NB-IoT (mode 1)
+   * - payload bits A
+     - 24
+     - 34
+   * - code block length K = A + 16
+     - 40
+     - 50
+   * - coded bits 3K (soft-bit entries used)
+     - 120
+     - 150
+   * - rate-matched bits E per TTI
+     - 1,920
+     - 1,600
+   * - segments S per TTI (hypotheses)
+     - 4 frames
+     - 8 blocks
+   * - REs per segment
+     - 240
+     - 100
+   * - rate-matched bits per segment
+     - 480
+     - 200
+   * - antenna-port masks
+     - 3 (one, two, four ports)
+     - 2 (one, two ports)
+
+Symbol unit
+-----------
+
+The symbol stream carries two kinds of beat. A subframe-start beat sets the phase
+for the REs that follow, and an RE beat carries one equalized RE with its index in
+the accumulation window.
+
+Phase
+~~~~~
+
+The phase accumulator ``theta`` has 16 bits, in units of 2*pi/65536, and is 0 after
+a core reset. A subframe-start beat carries the step ``delta`` in ``sym_iq[15:0]``.
+If its restart flag is set, ``theta`` becomes ``delta``, otherwise ``theta`` becomes
+``theta + delta`` modulo 2^16. Every RE after that beat is rotated by ``theta``.
+
+Sine and cosine come from a quarter-wave table of 65 entries,
+``SINE[i] = round(2047 * sin(pi * i / 128))`` for i = 0 to 64. The angle index is
+``p = theta[15:8]``, with quadrant ``q = p[7:6]`` and ``r = p[5:0]``.
+
+.. list-table:: Sine by quadrant
+   :header-rows: 1
+
+   * - q
+     - sin(p)
+   * - 0
+     - SINE[r]
+   * - 1
+     - SINE[64 - r]
+   * - 2
+     - -SINE[r]
+   * - 3
+     - -SINE[64 - r]
+
+The cosine is ``cos(p) = sin((p + 64) mod 256)``. Both lie in [-2047, 2047].
+
+Rotation and rounding
+~~~~~~~~~~~~~~~~~~~~~
+
+An RE beat carries I in ``sym_iq[31:16]`` and Q in ``sym_iq[15:0]``, both signed
+16-bit. With ``c = cos(p)`` and ``s = sin(p)`` the rotated RE is
+
+- ``yI = I*c - Q*s``
+- ``yQ = I*s + Q*c``
+
+computed exactly. Each is rounded to 12 signed bits as
+``z = saturate((y + 16384) >> 15)`` with an arithmetic shift and saturation to
+[-2048, 2047]. A full-scale RE rotated by 45 degrees therefore saturates at 2047
+instead of wrapping.
+
+Pairing and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The soft buffers hold 1,024 REs as two 256-word SRAMs of 64 bits, two REs a word.
+RE index ``n`` (0 to 1,023) lies in word ``w = n >> 1``, in macro ``u_softbuf0`` for
+``w < 256`` and ``u_softbuf1`` otherwise, at address ``w[7:0]``.
+
+.. list-table:: Soft-buffer word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:48]
+     - I sum of the even RE (index 2w)
+   * - [47:32]
+     - Q sum of the even RE
+   * - [31:16]
+     - I sum of the odd RE (index 2w+1)
+   * - [15:0]
+     - Q sum of the odd RE
+
+REs must arrive in pairs, the even index first. The unit holds the rotated even
+RE, and the odd RE completes the word. The word address comes from the odd beat,
+and the even half is the one held from the last even beat, whatever its index. An
+even beat that follows an even beat replaces the held half.
+
+Each completed word is either written over or added to what the buffer holds. The
+overwrite flag of the last subframe-start beat decides, so the first copy of a
+segment written into a reused slot clears it. An add saturates each 16-bit field to
+[-32768, 32767]. An overwrite writes each 12-bit value sign-extended. Buffer
+contents are not initialized by any reset, so every slot must be written over once
+before it is added to.
+
+The add is a read, a saturating add and a write of one word. The unit reads at most
+one word every second cycle, so the stream can deliver one RE a cycle. A word that
+is still on its way to the buffer is not read again: if an odd beat addresses the
+word of the write in flight, the unit stalls ``sym_ready`` until that write is done.
+
+Window, segments and hypotheses
+-------------------------------
+
+A window holds one coherent sum per segment, in S slots. Slot ``k`` holds REs
+``k*R .. k*R + R - 1`` of the buffer, where R is 240 (LTE-M) or 100 (NB-IoT). RE
+``j`` of a segment carries the rate-matched bits ``2j`` (from I) and ``2j+1`` (from
+Q) of that segment.
+
+The MIB changes every TTI, so a window that does not start on a TTI boundary holds
+segments of two codewords. The start of a search gives the slot of the oldest
+segment, ``oldest`` (0 to S-1). The slots in order of age are ``(oldest + i) mod S``
+for i = 0 to S-1.
+
+Hypothesis ``h`` (0 to S-1) states that slot ``k`` holds segment ``b = (k + h) mod S``
+of its TTI. The oldest segment is then segment ``b0 = (oldest + h) mod S`` of its
+TTI. The S - b0 oldest slots belong to the older TTI and the b0 newest to the next
+one. The dematcher combines one of the two groups and leaves the other out:
+
+- the older group when ``b0 < S/2`` (this includes ``b0 = 0``, where the window is
+  one whole TTI),
+- the newer group when ``b0 >= S/2``, so the newer group is taken when the two are
+  equal.
+
+The result reports which group was taken (the TTI field), so the MCU can tell which
+TTI the MIB belongs to. When the groups are equal, both codewords can decode with a
+good CRC, and their MIBs differ in the system frame number.
+
+Dematcher
+---------
+
+For each hypothesis the dematcher clears the soft-bit array and then walks the
+rate-matched positions ``e = 0 .. E-1`` of one TTI in order, four a cycle. Position
+``e`` lies in segment ``b = e div (E/S)`` at offset ``o = e mod (E/S)``, which is RE
+``o >> 1`` of slot ``k = (b - h) mod S``, component I when ``o`` is even and Q when
+odd. Four consecutive positions are exactly the four fields of one soft-buffer word,
+so the dematcher reads one word a cycle. For a slot outside the chosen group it
+reads nothing and its LLRs are 0.
+
+LLR
+~~~
+
+For a 16-bit sum ``v`` and the configured shift ``shift`` (0 to 15),
+``m = min(7, |v| >> shift)`` and the LLR is ``m`` when ``v >= 0`` and ``-m`` when
+``v < 0``, so a sum of 0 or one weaker than ``2^shift`` gives 0. ``|-32768|`` is
+32768. A positive LLR favours bit 0.
+
+Descrambling
+~~~~~~~~~~~~
+
+The scrambling sequence is the Gold sequence of TS 36.211, section 7.2, with
+``Nc = 1600`` and ``c_init`` equal to the configured cell identity (0 to 503):
+
+- ``x1(0) = 1``, ``x1(n) = 0`` for n = 1 to 30, ``x1(n+31) = x1(n+3) xor x1(n)``
+- ``x2(n) = bit n of c_init`` for n = 0 to 30,
+  ``x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)``
+- ``c(e) = x1(e + 1600) xor x2(e + 1600)``
+
+Position ``e`` of the TTI is descrambled with ``c(e)``: the LLR is negated when
+``c(e) = 1``. The sequence starts at position 0 for every hypothesis, since every
+hypothesis walks the TTI from its first position.
+
+Circular buffer and sub-block deinterleaver
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rate matching repeats the 3K coded bits cyclically, so position ``e`` carries rank
+``n = e mod 3K`` of the circular buffer. The dematcher maps the rank to the
+trellis-order index of the soft-bit array as TS 36.212, section 5.1.4.2, defines the
+buffer:
+
+- each stream ``s`` (0, 1, 2) is written into a matrix of 32 columns and
+  ``rows = 2`` rows, row by row, after ``nd = 64 - K`` dummy entries (24 for LTE-M,
+  14 for NB-IoT);
+- the columns are read in the order ``P(c) = bitreverse5(c) xor 1``, which is the
+  standard's permutation 1, 17, 9, 25, 5, 21, ... 30;
+- buffer entry ``q = 64*s + 2*c + r`` (column ``c``, row ``r``) holds matrix entry
+  ``y = 32*r + P(c)``; it is a dummy when ``y < nd``, otherwise it holds coded bit
+  ``i = y - nd`` of stream ``s``;
+- rank ``n`` is the n-th entry of the buffer that is not a dummy, in order of ``q``.
+
+The soft-bit index of rank ``n`` is ``3*i + s``. The dematcher adds each LLR to that
+entry, saturating it to [-127, 127].
+
+Flag for an empty window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+If every soft-bit entry is 0 after the walk, the hypothesis is flagged as having no
+signal. All path metrics then stay equal, the traceback returns the all-zero word,
+and an all-zero payload with the one-port mask passes its CRC. The list unit
+therefore reports no match for a flagged hypothesis, whatever the CRC gives. A real
+all-zero MIB is still found, because its soft bits are not 0.
+
+Viterbi decoder
+---------------
+
+States and branches
+~~~~~~~~~~~~~~~~~~~
+
+The state before trellis step ``k`` holds the last six input bits, bit 0 being
+``c(k-1)`` and bit 5 being ``c(k-6)``. Input bit ``u = c(k)`` moves state ``o`` to
+``j = ((o << 1) | u) mod 64``, so new state ``j`` has the predecessors ``a = j >> 1``
+(decision 0) and ``b = (j >> 1) + 32`` (decision 1). The encoder outputs for that
+branch are
+
+``d_t = g_t[0]*u xor g_t[1]*o[0] xor ... xor g_t[6]*o[5]``
+
+with ``g_t[l]`` bit ``6-l`` of the generators 133, 171 and 165 (octal) for t = 0, 1,
+2. The soft bits of step ``k`` are entries ``3k``, ``3k+1`` and ``3k+2``. The branch
+cost is ``lambda = sum over t of (d_t ? r_t : -r_t)``, in [-381, 381], and a lower
+cost is better.
+
+Add, compare and select
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Path metrics have 14 bits and wrap. For new state ``j``:
+
+- ``cand_a = pm[a] + lambda(a -> j)`` and ``cand_b = pm[b] + lambda(b -> j)``,
+  modulo 2^14;
+- the decision ``x`` is 1 when ``cand_b - cand_a``, read as a signed 14-bit number,
+  is negative, so a tie selects ``a``;
+- ``pm'[j]`` and ``tag'[j]`` are those of the selected candidate;
+- the metric difference is ``delta = min(15, |cand_a - cand_b|)`` with the
+  difference read as a signed 14-bit number.
+
+Metrics of one step never spread by more than 6 * 762 = 4,572, so every difference
+of two candidates lies within 2^13 and the wrapped comparison equals the true one.
+
+Passes and tags
+~~~~~~~~~~~~~~~
+
+The decoder runs exactly three wrap-around passes of K steps over the same soft bits.
+All metrics are 0 before the first pass, and each later pass starts from the
+metrics that the previous one ended with. At the start of every pass each state's
+start tag is set to its own index, and a selected candidate carries its tag along,
+so at the end of the pass ``tag[j]`` is the state from which the survivor of ``j``
+started. State ``j`` is tail-biting when ``tag[j] = j``.
+
+Each step writes its 64 decisions and 64 four-bit differences into the decision
+macros at address ``k``, bit ``j`` of each word for state ``j``. The third pass
+overwrites the first two, so the list unit reads the third pass.
+
+End states
+~~~~~~~~~~
+
+After the third pass the end states are ordered by the key (not tail-biting, metric,
+index), smallest first, where metrics compare as signed 14-bit differences. The best
+state is the first in that order and the second-best state the next.
+
+List unit
+---------
+
+Traceback
+~~~~~~~~~
+
+A traceback from state ``s`` at step K-1 walks k = K-1 down to 0. At each step the
+decoded bit is ``c(k) = s[0]``, and the walk moves to
+``s = (s >> 1) | (dec[k][s] << 5)``, where ``dec[k][s]`` is the decision of state
+``s`` at step ``k``.
+
+Four candidates
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - rank
+     - path
+   * - 0
+     - traceback from the best end state
+   * - 1
+     - traceback from the second-best end state
+   * - 2
+     - rank 0 with the decision inverted at branch step ``k2``
+   * - 3
+     - rank 0 with the decision inverted at branch step ``k3``
+
+Along the rank-0 path, each step ``k`` from 6 to K-1 has the difference ``delta`` of
+the state that the path occupies after step ``k``. ``k2`` is the step with the
+smallest difference, ties going to the larger ``k``, and ``k3`` the step with the
+smallest difference among the others, by the same rule. A branch below step 6 would
+change only bits that the traceback does not decode, so such steps are not
+candidates. A branched path follows rank 0 from step K-1 down to its branch step,
+takes the other predecessor there, and is traced back normally below it.
+
+CRC and masks
+~~~~~~~~~~~~~
+
+The decoded word is ``c(0) .. c(K-1)``. The payload ``a(0) .. a(A-1)`` is its first A
+bits, and ``c(A+i)`` is parity bit ``i``. The CRC is the CRC-16 of TS 36.212,
+section 5.1.1, with the generator D^16 + D^12 + D^5 + 1, the register starting at 0
+and the payload entering from ``a(0)``. Parity bit ``i`` is the coefficient of
+D^(15-i) of the remainder.
+
+.. list-table:: Antenna-port masks, parity bit 0 first
+   :header-rows: 1
+
+   * - mask
+     - ports
+     - bits x(0) .. x(15)
+   * - 0
+     - one
+     - all 0
+   * - 1
+     - two
+     - all 1
+   * - 2
+     - four (LTE-M only)
+     - 0, 1, 0, 1, ... 0, 1
+
+A candidate matches mask ``m`` when every received parity bit equals the computed
+parity bit xor ``x(i)`` of that mask. The candidates are tried by rank, 0 to 3, and
+within a rank by mask, 0 upwards. The first match gives the result. With no match,
+or when the hypothesis has no signal, the result carries the rank-0 payload with
+rank 0, mask 0 and the match bit clear.
+
+Search
+------
+
+A start captures the configuration and runs the S hypotheses h = 0, 1, ... S-1 one
+after another. Each hypothesis gives one result, in order, and the last result of
+a search carries the last flag. The units overlap as follows.
+
+.. list-table:: Order of unit phases
+   :header-rows: 1
+
+   * - phase
+     - may begin when
+   * - dematch of h
+     - the start is captured (h = 0), or the Viterbi decoder has finished reading
+       the soft-bit array for h-1
+   * - Viterbi of h
+     - the dematch of h is done, and the list unit has finished reading the
+       decision macros for h-1
+   * - list of h
+     - the Viterbi of h is done, and the result of h-1 has left the list unit for
+       the result port register
+
+Each unit therefore owns its memory during its phase, and no two units access one
+soft buffer, the soft-bit array or a decision macro in the same cycle. While the
+dematcher reads the soft buffers, the accumulator takes no RE, as the interface
+specification states at ``sym_ready``.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table:: Cycles of one hypothesis, 64 add-compare-select units
+   :header-rows: 1
+
+   * - phase
+     - LTE-M
+     - NB-IoT
+   * - dematch, four positions a cycle
+     - 480 + pipeline
+     - 400 + pipeline
+   * - Viterbi, three passes of K steps, best-state search
+     - 120 + pipeline
+     - 150 + pipeline
+   * - list, two walks of K steps, CRC and result
+     - 80 + pipeline
+     - 100 + pipeline
+
+With 32 units each trellis step takes two cycles. The limits are 800 cycles a
+hypothesis and 6,500 for an eight-hypothesis search with 64 units, and 950 and
+7,700 with 32. A search of S hypotheses takes about S times (dematch + Viterbi) plus
+one list phase, because the dematch of h+1 runs during the list phase of h.
+
+``search_cycles`` and ``hypothesis_cycles`` are measured at the ports, as the
+interface specification defines them.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - clk_core
+     - ring_clk
+     - scan_en
+     - test_mode
+   * - func
+     - 7.30 ns
+     - 40 ns
+     - 0
+     - 0
+   * - shift
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+
+The ring station and its registers are on ``ring_clk``, everything else on
+``clk_core``. The two clocks are asynchronous.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_ring_n`` are active low, asserted asynchronously and
+released through a two-stage ``reset_sync`` in their own domain. Each reset is also
+passed into the other domain through a second ``reset_sync`` clocked there, and that
+copy clears the other domain's end of the crossing synchronously. In ``test_mode``
+each reset synchronizer passes its reset input straight through.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+
+   * - reset
+     - its own domain
+     - the other domain
+   * - rst_core_n
+     - aborts the search, empties every pipeline, clears the port slices
+       (``sym_ready`` and ``res_valid`` low) and the phase; soft-buffer and
+       decision contents are kept but are not valid
+     - the ring station drops a pending start, shows the core in reset in STATUS
+       and refuses writes of CTRL, CONFIG and CELL_ID with the error bit
+   * - rst_ring_n
+     - clears every register of the station, drops a pending start and forwards
+       nothing; beats after the release are discarded until an idle cycle
+     - a running search continues with the configuration it captured; the core
+       clears its acknowledge and starts nothing new until the station raises a
+       new start
+
+Each reset must be held low for at least 4 ``ring_clk`` periods (160 ns), which
+covers the two synchronizer stages of the slower clock in both domains with a cycle
+to spare. The internal release comes at the second rising edge of the reset's own
+clock after the pin rises. The ring master must leave ``ring_in_valid`` low for at
+least 3 ``ring_clk`` cycles after it releases ``rst_ring_n``. A packet that starts
+earlier, or that follows no idle cycle after the release, is discarded whole.
+
+Start handshake
+~~~~~~~~~~~~~~~
+
+A start is a four-phase request and acknowledge pair through ``sync_2ff`` in each
+direction. An accepted START write copies CONFIG and CELL_ID into shadow registers
+that have no reset, and raises the request. The core samples the shadow registers
+only when it sees the request, and only while it is idle, so the configuration is
+stable whenever the core reads it, even if ``rst_ring_n`` falls during the transfer.
+The core raises the acknowledge when it captures the start. The station lowers the
+request when it sees the acknowledge, and the core lowers the acknowledge when it
+sees the request low. A start is pending from the accepted write until the station
+sees the acknowledge low again, and START and configuration writes are refused
+while it is pending.
+
+The core's busy level crosses to the ring domain through ``sync_2ff`` for the
+STATUS register.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each unit on ``clk_core`` has its own ``clock_gate`` (sg13g2_slgcp_1, test enable on
+``scan_en``), and the ring station has one on ``ring_clk``. The port slices, the
+crossing receivers, the reset synchronizers and the sequencer are on ungated clocks.
+No gate's enable depends only on registers behind that gate, so every gated unit can
+be woken from an ungated register.
+
+Scan
+~~~~
+
+Full scan uses eight chains: chain 0 holds the ``ring_clk`` flip-flops and chains 1
+to 7 the ``clk_core`` flip-flops, balanced, so no chain changes clock. No chain ends
+on a synchronizer's first stage. ``scan_en`` and ``test_mode`` drive the clock gates
+and reset synchronizers in the RTL, and ``scan_in`` and ``scan_out`` are connected at
+scan insertion.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - u_symbol
+     - pbch_symbol
+     - port slice and skid buffer, phase, rotation, pairing, soft-buffer access and
+       arbitration
+   * - u_dematch
+     - pbch_dematch, pbch_gold
+     - soft-buffer reads, LLRs, descrambling, rank-to-index map, no-signal flag
+   * - u_softbits
+     - pbch_softbits
+     - 150 entries of 8 bits, 4 accumulate ports, 3 read ports
+   * - u_viterbi
+     - pbch_viterbi, pbch_bmu, pbch_acs
+     - branch metrics, ACS_UNITS add-compare-select units, passes, decision writes,
+       best-state search
+   * - u_list
+     - pbch_list, pbch_crc16
+     - decision macro ports, traceback of four paths, CRC, result port
+   * - u_ring
+     - pbch_ring
+     - ring station and registers
+   * - u_cdc
+     - pbch_cdc
+     - start handshake and crossing of status
+   * - u_seq
+     - pbch_seq
+     - hypothesis sequencer
+   * - u_softbuf0, u_softbuf1
+     - sram_256x64
+     - soft buffers
+   * - u_decision0 to u_decision4
+     - sram_64x64
+     - decisions and metric differences
+
+Every SRAM's read data is registered in the cycle it leaves the macro, so a read
+issued at one edge is available from a register after the second edge. The BIST
+ports are tied inactive and ``A_DLY`` is tied to 1.
+
+Floorplan
+---------
+
+The sizes follow from the first synthesis and are recorded with that run. The die
+is a 3.5:1 rectangle between the demodulator (south) and the protocol MCU (north).
+The core is sized for 47% utilization, counting all instance area with the macros
+over the core area.
+
+The macros are 784 um strips with their pins on one long edge, so they form a north
+row (orientation R0) and a south row (MX) with the pin edges facing the logic band
+between them. ``u_decision4`` stands behind ``u_decision0`` against the north edge,
+with a logic channel between them for its write registers.
+
+.. list-table:: Macro rows
+   :header-rows: 1
+
+   * - place
+     - west
+     - middle
+     - east
+   * - north edge, R0
+     - u_softbuf0
+     - u_decision1
+     - u_decision4, channel, then u_decision0 below it
+   * - band
+     - ring station, symbol unit, dematcher, soft-bit array, branch metrics
+     - ACS array region
+     - list unit below u_decision0, next to the result pins
+   * - south edge, MX
+     - u_softbuf1, then the symbol pins
+     - u_decision2
+     - u_decision3, then a free corner
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - pins
+     - edge
+   * - sym_*
+     - south, between u_softbuf1 and u_decision2, in the western third
+   * - res_*
+     - north, in the free north-east corner
+   * - ring_*, rst_ring_n, ring_clk, scan_*, test_mode
+     - west, between the two soft buffers
+   * - clk_core, rst_core_n
+     - south, in the channel between u_decision2 and u_decision3
+
+``clk_core`` enters on the south edge in the channel east of ``u_decision2``, so the
+farthest register is about 2.5 mm away. The tree is a buffered trunk along the
+middle of the band on Metal4 and Metal5 at double width and spacing, with at most
+eight loads a buffer, within the 2.7 ns insertion-delay limit.
+
+The block grid uses Metal1 followpins, vertical TopMetal1 stripes (the block's
+supply pins) and horizontal Metal5 stripes that cross each SRAM's Metal4 supply
+pins. TopMetal2 is left to the chip grid. Signals route on Metal2 to Metal5. A band
+of about 32 um of Metal5 over the middle of each south-row macro carries no stripe
+and no base routing, for the east-pin revision.
