@@ -166,8 +166,9 @@ one. The dematcher combines one of the two groups and leaves the other out:
   equal.
 
 The result reports which group was taken (the TTI field), so the MCU can tell which
-TTI the MIB belongs to. When the groups are equal, both codewords can decode with a
-good CRC, and their MIBs differ in the system frame number.
+TTI the MIB belongs to. When the groups are equal, the newer codeword is decoded and
+the older one is not, since the previous window already held it in its larger
+group. The two MIBs differ in the system frame number, so the TTI field matters.
 
 Dematcher
 ---------
