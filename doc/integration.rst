@@ -29,7 +29,7 @@ Resets and the ring
 
 Hold ``rst_core_n`` and ``rst_ring_n`` low for at least 160 ns (4 ``ring_clk``
 periods). You can assert them together or alone at any time. After you release
-``rst_ring_n``, keep ``ring_in_valid`` low for at least 3 ``ring_clk`` cycles
+``rst_ring_n``, keep ``ring_in_valid`` low for at least 4 ``ring_clk`` cycles
 before the first packet. The station discards beats until it has seen an idle
 cycle, so a packet sent earlier is lost, not misread.
 

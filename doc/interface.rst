@@ -153,7 +153,8 @@ beat is rotated by the phase of the last subframe-start beat before it.
 - while ``rst_core_n`` or its internal release is asserted,
 - in every cycle of a dematch phase, from the cycle the dematcher asks for the soft
   buffers to the cycle after its last read,
-- for the cycles of an address stall, when an odd beat's word is still being written.
+- when the skid buffer fills during an address stall, which holds an odd beat
+  whose word is still being written.
 
 The first soft-buffer read of a dematch phase happens in the first cycle in which
 ``sym_ready`` is low for it, or up to three cycles later while earlier beats drain.
@@ -327,9 +328,9 @@ Order where requests meet
    * - requests
      - outcome
    * - accumulate and dematch on a soft buffer
-     - the dematcher has priority; the accumulator finishes the beats it has taken,
-       then takes no beat until the dematch phase ends; a search reads every word as
-       it stands when the phase begins
+     - the dematcher has priority; the accumulator finishes the buffer accesses it
+       has started, and beats still in the rotation pipeline are written after the
+       dematch phase; a search reads every word as it stands at its first read
    * - START during a search
      - accepted and pending; the core captures it when the search ends, with the
        shadow configuration copied at the accepted write
@@ -356,7 +357,7 @@ Minimum reset length
 
 Each reset must be held low for at least 4 ``ring_clk`` periods (160 ns). Both may be
 asserted together or alone, at any time. Inside the block the release is
-synchronized to each domain's clock, and the ring master must wait 3 ``ring_clk``
+synchronized to each domain's clock, and the ring master must wait 4 ``ring_clk``
 cycles after releasing ``rst_ring_n`` before it sends a packet.
 
 Throughput figures

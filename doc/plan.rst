@@ -441,8 +441,9 @@ Resets
 
 ``rst_core_n`` and ``rst_ring_n`` are active low, asserted asynchronously and
 released through a two-stage ``reset_sync`` in their own domain. Each reset is also
-passed into the other domain through a second ``reset_sync`` clocked there, and that
-copy clears the other domain's end of the crossing synchronously. In ``test_mode``
+passed, after its own synchronizer, into the other domain through a ``sync_2ff``
+clocked there, and that copy clears the other domain's end of the crossing
+synchronously. In ``test_mode``
 each reset synchronizer passes its reset input straight through.
 
 .. list-table:: What each reset alone does
@@ -467,8 +468,10 @@ each reset synchronizer passes its reset input straight through.
 Each reset must be held low for at least 4 ``ring_clk`` periods (160 ns), which
 covers the two synchronizer stages of the slower clock in both domains with a cycle
 to spare. The internal release comes at the second rising edge of the reset's own
-clock after the pin rises. The ring master must leave ``ring_in_valid`` low for at
-least 3 ``ring_clk`` cycles after it releases ``rst_ring_n``. A packet that starts
+clock after the pin rises, or the third when the first stage resolves late. The ring
+master must leave ``ring_in_valid`` low for at least 4 ``ring_clk`` cycles after it
+releases ``rst_ring_n``, so that the station samples one idle cycle after its
+release in either case. A packet that starts
 earlier, or that follows no idle cycle after the release, is discarded whole.
 
 Start handshake
@@ -492,7 +495,9 @@ Clock gating
 ~~~~~~~~~~~~
 
 Each unit on ``clk_core`` has its own ``clock_gate`` (sg13g2_slgcp_1, test enable on
-``scan_en``), and the ring station has one on ``ring_clk``. The port slices, the
+``scan_en``), and the ring station has one on ``ring_clk``. The symbol unit has two,
+one for the rotation pipeline and one for the accumulator, because a stall of either
+must not hold the other. The port slices, the
 crossing receivers, the reset synchronizers and the sequencer are on ungated clocks.
 No gate's enable depends only on registers behind that gate, so every gated unit can
 be woken from an ungated register.

@@ -488,7 +488,10 @@ def write_case(name, stream, results, truths):
 
 
 def main():
-    CASES.mkdir(exist_ok=True)
+    global CASES
+    if len(sys.argv) == 3 and sys.argv[1] == "--out":
+        CASES = Path(sys.argv[2]).resolve()
+    CASES.mkdir(parents=True, exist_ok=True)
     start = time.time()
     rows = []
     for name, function in CASE_FUNCTIONS.items():
