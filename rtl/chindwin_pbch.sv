@@ -1,7 +1,7 @@
 // PBCH blind decoder
 
 module chindwin_pbch #(
-  parameter int ACS_UNITS = 64,
+  parameter int ACS_UNITS = 32,
   parameter logic [5:0] STATION_ID = 6'h11
 ) (
   input  logic        clk_core,

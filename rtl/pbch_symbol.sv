@@ -66,6 +66,9 @@ module pbch_symbol (
   logic              gate_enable;
   logic              advance;
   logic [15:0]       theta;
+  logic [15:0]       port_theta;
+  logic [2:0][15:0]  skid_theta;
+  logic [15:0]       advanced_theta;
   logic              overwrite;
   logic [7:0]        angle;
   logic [10:0]       sine_low;
@@ -76,9 +79,9 @@ module pbch_symbol (
   logic              stage1_valid;
   logic [15:0]       stage1_i;
   logic [15:0]       stage1_q;
-  logic [11:0]       stage1_sine;
-  logic [11:0]       stage1_cosine;
-  logic [11:0]       stage1_sine_negated;
+  logic [5:0][2:0]   stage1_sine;
+  logic [5:0][2:0]   stage1_cosine;
+  logic [5:0][2:0]   stage1_sine_negated;
   logic [9:0]        stage1_index;
   logic              stage1_overwrite;
   logic              stage2_valid;
@@ -201,6 +204,16 @@ module pbch_symbol (
     .gated_clk(clk_pipeline)
   );
 
+  // Add every waiting phase step before the head is selected
+  // This keeps the skid buffer's read select out of the carry chain.
+  assign port_theta = theta + port_beat[15:0];
+
+  for (genvar k = 0; k < 3; k++) begin : g_skid_theta
+    assign skid_theta[k] = theta + skid_beat[k][15:0];
+  end
+
+  assign advanced_theta = skid_empty ? port_theta : skid_theta[skid_read];
+
   // Update the phase and overwrite flag on subframe starts
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,7 +224,7 @@ module pbch_symbol (
       if (head_beat[32 + RESTART_BIT]) begin
         theta <= head_beat[15:0];
       end else begin
-        theta <= theta + head_beat[15:0];
+        theta <= advanced_theta;
       end
     end
   end
@@ -231,24 +244,37 @@ module pbch_symbol (
     cosine = (angle[7] ^ angle[6]) ? -cosine_magnitude : cosine_magnitude;
   end
 
-  // Stage 1: take an RE with its sine and cosine
+  // Recode a multiplier into radix-4 Booth digits
+  // Each digit is {negative, one, two}: one selects the operand, two selects it doubled.
+  function automatic logic [5:0][2:0] booth_digits(input logic [11:0] multiplier);
+    logic [2:0] window;
+    for (int k = 0; k < 6; k++) begin
+      window = {multiplier[2 * k + 1], multiplier[2 * k], (k == 0) ? 1'b0 : multiplier[2 * k - 1]};
+      booth_digits[k][2] = window[2] & ~(window[1] & window[0]);
+      booth_digits[k][1] = window[1] ^ window[0];
+      booth_digits[k][0] = (window == 3'b011) | (window == 3'b100);
+    end
+  endfunction
+
+  // Stage 1: take an RE with the Booth digits of its sine and cosine
+  // The recoding sits in the table stage to keep it out of the multiply stage.
   always_ff @(posedge clk_pipeline or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage1_i <= 16'd0;
       stage1_q <= 16'd0;
-      stage1_sine <= 12'd0;
-      stage1_cosine <= 12'd0;
-      stage1_sine_negated <= 12'd0;
+      stage1_sine <= '0;
+      stage1_cosine <= '0;
+      stage1_sine_negated <= '0;
       stage1_index <= 10'd0;
       stage1_overwrite <= 1'b0;
     end else begin
       stage1_valid <= head_valid & (head_beat[47:46] == KIND_RE);
       stage1_i <= head_beat[31:16];
       stage1_q <= head_beat[15:0];
-      stage1_sine <= sine;
-      stage1_cosine <= cosine;
-      stage1_sine_negated <= sine_negated;
+      stage1_sine <= booth_digits(sine);
+      stage1_cosine <= booth_digits(cosine);
+      stage1_sine_negated <= booth_digits(sine_negated);
       stage1_index <= head_beat[41:32];
       stage1_overwrite <= overwrite;
     end
@@ -257,8 +283,8 @@ module pbch_symbol (
   // Sum two products in carry-save form
   // Each product has six radix-4 Booth rows whose sign extension is folded into one constant row,
   // together with the rounding offset 2^14, so only a carry-propagate add and the shift remain.
-  function automatic logic [1:0][28:0] product_pair(input logic [15:0] a, input logic [11:0] x,
-                                                    input logic [15:0] b, input logic [11:0] y);
+  function automatic logic [1:0][28:0] product_pair(input logic [15:0] a, input logic [5:0][2:0] x,
+                                                    input logic [15:0] b, input logic [5:0][2:0] y);
     logic [14:0][28:0] rows;
     logic [9:0][28:0]  level1;
     logic [6:0][28:0]  level2;
@@ -267,8 +293,7 @@ module pbch_symbol (
     logic [2:0][28:0]  level5;
     logic [28:0]       offset;
     logic [15:0]       operand;
-    logic [11:0]       multiplier;
-    logic [2:0]        digit;
+    logic [5:0][2:0]   digits;
     logic [16:0]       magnitude;
     logic [17:0]       partial;
     logic              negative;
@@ -276,13 +301,12 @@ module pbch_symbol (
     offset = 29'd16384;
     for (int term = 0; term < 2; term++) begin
       operand = (term == 0) ? a : b;
-      multiplier = (term == 0) ? x : y;
+      digits = (term == 0) ? x : y;
       for (int k = 0; k < 6; k++) begin
-        digit = {multiplier[2 * k + 1], multiplier[2 * k], (k == 0) ? 1'b0 : multiplier[2 * k - 1]};
-        negative = digit[2] & ~(digit[1] & digit[0]);
-        if (digit[1] ^ digit[0]) begin
+        negative = digits[k][2];
+        if (digits[k][1]) begin
           magnitude = {operand[15], operand};
-        end else if ((digit == 3'b011) | (digit == 3'b100)) begin
+        end else if (digits[k][0]) begin
           magnitude = {operand, 1'b0};
         end else begin
           magnitude = 17'd0;

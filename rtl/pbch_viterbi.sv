@@ -108,6 +108,7 @@ module pbch_viterbi
 
   logic clk_gated;
   logic active;
+  logic unit_enable;
 
   // Keep the unit clock running from start to done
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,9 +121,11 @@ module pbch_viterbi
     end
   end
 
+  assign unit_enable = start | active;
+
   clock_gate u_gate (
     .clk(clk),
-    .enable(start | active),
+    .enable(unit_enable),
     .test_enable(scan_en),
     .gated_clk(clk_gated)
   );
@@ -138,11 +141,13 @@ module pbch_viterbi
   logic       read_final;
 
   // Walk three passes of K steps, each step PHASES cycles long
+  // The sequencing registers run on the free-running clock, because they
+  // enable the gates of the metric, write and ranking registers.
   assign read_phase_last = (PHASES == 1) || read_phase;
   assign read_step_last = read_step == last_step;
   assign read_final = read_phase_last && read_step_last && read_pass == 2'd2;
 
-  always_ff @(posedge clk_gated or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
       clearing <= 1'b0;
@@ -188,7 +193,7 @@ module pbch_viterbi
   logic [5:0] acs_step;
 
   // Follow each read through the bit and ACS stages
-  always_ff @(posedge clk_gated or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bits_valid <= 1'b0;
       bits_first <= 1'b0;
@@ -291,20 +296,35 @@ module pbch_viterbi
   // Store the new metrics and tags
   // All metrics start at 0 and carry over between passes. Tags need no reload
   // because the first step of a pass takes the predecessor index as its tag.
+  // Each group loads only on its own gated clock, so it needs no hold path.
+  // Tags also load in the clear cycle, which is harmless for the same reason.
   if (PHASES == 1) begin : g_store_direct
-    always_ff @(posedge clk_gated) begin
+    logic clk_metric;
+
+    clock_gate u_metric_gate (
+      .clk(clk),
+      .enable(acs_valid | clearing),
+      .test_enable(scan_en),
+      .gated_clk(clk_metric)
+    );
+
+    always_ff @(posedge clk_metric) begin
       for (int j = 0; j < STATES; j++) begin
-        if (acs_valid) begin
-          metric[j] <= unit_metric[j];
-          tag[j] <= unit_tag[j];
-        end else if (clearing) begin
-          metric[j] <= '0;
-        end
+        metric[j] <= acs_valid ? unit_metric[j] : '0;
+        tag[j] <= unit_tag[j];
       end
     end
   end else begin : g_store_shared
     logic [13:0] staged_metric [16];
     logic [5:0]  staged_tag [16];
+    logic [13:0] low_metric [16];
+    logic [5:0]  low_tag [16];
+    logic [13:0] high_metric [48];
+    logic [5:0]  high_tag [48];
+    logic        store_low;
+    logic        store_high;
+    logic        clk_metric_low;
+    logic        clk_metric_high;
 
     // Hold states 16 to 31 of the first phase until the second phase has read the old ones
     always_ff @(posedge clk_gated) begin
@@ -314,31 +334,50 @@ module pbch_viterbi
       end
     end
 
-    always_ff @(posedge clk_gated) begin
+    // Gate states 0 to 15 with the first phase, 16 to 63 with the second
+    assign store_low = acs_valid && !acs_phase;
+    assign store_high = acs_valid && acs_phase;
+
+    clock_gate u_metric_low_gate (
+      .clk(clk),
+      .enable(store_low | clearing),
+      .test_enable(scan_en),
+      .gated_clk(clk_metric_low)
+    );
+
+    clock_gate u_metric_high_gate (
+      .clk(clk),
+      .enable(store_high | clearing),
+      .test_enable(scan_en),
+      .gated_clk(clk_metric_high)
+    );
+
+    always_ff @(posedge clk_metric_low) begin
       for (int j = 0; j < 16; j++) begin
-        if (acs_valid && !acs_phase) begin
-          metric[j] <= unit_metric[j];
-          tag[j] <= unit_tag[j];
-        end else if (clearing) begin
-          metric[j] <= '0;
-        end
+        low_metric[j] <= store_low ? unit_metric[j] : '0;
+        low_tag[j] <= unit_tag[j];
       end
-      for (int j = 16; j < 32; j++) begin
-        if (acs_valid && acs_phase) begin
-          metric[j] <= staged_metric[j - 16];
-          tag[j] <= staged_tag[j - 16];
-        end else if (clearing) begin
-          metric[j] <= '0;
-        end
+    end
+
+    always_ff @(posedge clk_metric_high) begin
+      for (int j = 0; j < 16; j++) begin
+        high_metric[j] <= store_high ? staged_metric[j] : '0;
+        high_tag[j] <= staged_tag[j];
       end
-      for (int j = 32; j < STATES; j++) begin
-        if (acs_valid && acs_phase) begin
-          metric[j] <= unit_metric[j - 32];
-          tag[j] <= unit_tag[j - 32];
-        end else if (clearing) begin
-          metric[j] <= '0;
-        end
+      for (int j = 16; j < 48; j++) begin
+        high_metric[j] <= store_high ? unit_metric[j - 16] : '0;
+        high_tag[j] <= unit_tag[j - 16];
       end
+    end
+
+    for (genvar j = 0; j < 16; j++) begin : g_low
+      assign metric[j] = low_metric[j];
+      assign tag[j] = low_tag[j];
+    end
+
+    for (genvar j = 16; j < STATES; j++) begin : g_high
+      assign metric[j] = high_metric[j - 16];
+      assign tag[j] = high_tag[j - 16];
     end
   end
 
@@ -364,21 +403,42 @@ module pbch_viterbi
       end
     end
   end else begin : g_write_shared
+    logic             clk_write_low;
+    logic [31:0]      low_bits;
+    logic [3:0][31:0] low_delta;
+    logic [31:0]      high_bits;
+    logic [3:0][31:0] high_delta;
 
     // Keep the first half while the second phase computes the upper states
-    always_ff @(posedge clk_gated) begin
+    clock_gate u_write_low_gate (
+      .clk(clk),
+      .enable(unit_enable && !acs_phase),
+      .test_enable(scan_en),
+      .gated_clk(clk_write_low)
+    );
+
+    always_ff @(posedge clk_write_low) begin
       for (int j = 0; j < 32; j++) begin
-        if (!acs_phase) begin
-          decision_write_bits[j] <= unit_decision[j];
-          for (int b = 0; b < 4; b++) begin
-            decision_write_delta[b][j] <= unit_delta[j][b];
-          end
-        end
-        decision_write_bits[j + 32] <= unit_decision[j];
+        low_bits[j] <= unit_decision[j];
         for (int b = 0; b < 4; b++) begin
-          decision_write_delta[b][j + 32] <= unit_delta[j][b];
+          low_delta[b][j] <= unit_delta[j][b];
         end
       end
+    end
+
+    always_ff @(posedge clk_gated) begin
+      for (int j = 0; j < 32; j++) begin
+        high_bits[j] <= unit_decision[j];
+        for (int b = 0; b < 4; b++) begin
+          high_delta[b][j] <= unit_delta[j][b];
+        end
+      end
+    end
+
+    assign decision_write_bits = {high_bits, low_bits};
+
+    for (genvar b = 0; b < 4; b++) begin : g_delta
+      assign decision_write_delta[b] = {high_delta[b], low_delta[b]};
     end
   end
 
@@ -388,7 +448,7 @@ module pbch_viterbi
   logic       merge_last;
 
   // Scan the end states in eight groups of eight, one-hot
-  always_ff @(posedge clk_gated or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_select <= '0;
       merge_valid <= 1'b0;
@@ -415,6 +475,7 @@ module pbch_viterbi
   ranking_t   half_registered [2];
   ranking_t   group_ranking;
   ranking_t   running;
+  logic       clk_ranking;
 
   // Flag the end states that are not tail-biting
   for (genvar j = 0; j < STATES; j++) begin : g_end_state
@@ -449,12 +510,19 @@ module pbch_viterbi
   // Merge the group into the running ranking
   assign group_ranking = merge(half_registered[0], half_registered[1]);
 
-  always_ff @(posedge clk_gated or negedge rst_n) begin
+  clock_gate u_ranking_gate (
+    .clk(clk),
+    .enable(merge_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_ranking)
+  );
+
+  always_ff @(posedge clk_ranking or negedge rst_n) begin
     if (!rst_n) begin
       running <= '0;
-    end else if (merge_valid && merge_first) begin
+    end else if (merge_first) begin
       running <= group_ranking;
-    end else if (merge_valid) begin
+    end else begin
       running <= merge(running, group_ranking);
     end
   end
