@@ -494,10 +494,13 @@ STATUS register.
 Clock gating
 ~~~~~~~~~~~~
 
-Each unit on ``clk_core`` has its own ``clock_gate`` (sg13g2_slgcp_1, test enable on
-``scan_en``), and the ring station has one on ``ring_clk``. The symbol unit has two,
-one for the rotation pipeline and one for the accumulator, because a stall of either
-must not hold the other. The port slices, the
+Each unit on ``clk_core`` has its own ``clock_gate`` cells (sg13g2_slgcp_1, test
+enable on ``scan_en``), and the ring station has one on ``ring_clk``. No gate is
+shared between units. The symbol unit has one for the rotation pipeline and one for
+the accumulator, because a stall of either must not hold the other. The Viterbi
+decoder gates its metric, tag and ranking registers apart from its pipeline, because
+the kit's flip-flops have no enable and a register that holds its value would
+otherwise need a multiplexer on every bit. The port slices, the
 crossing receivers, the reset synchronizers and the sequencer are on ungated clocks.
 No gate's enable depends only on registers behind that gate, so every gated unit can
 be woken from an ungated register.
