@@ -23,26 +23,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.3, "target_ns": 7.3},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.3,
+      "target_ns": 7.3
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "chindwin_pbch_tb",
-    "files": ["tb/chindwin_pbch_tb.sv"],
+    "files": [
+      "tb/chindwin_pbch_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=nbiot_offsets",
+      "+test=ltem_offsets",
+      "+test=fullscale",
+      "+test=second_best",
+      "+test=masks",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=reset_core +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pbch_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "search_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["3GPP TS 36.212", "3GPP TS 36.211"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "search_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "3GPP TS 36.212",
+      "3GPP TS 36.211"
+    ]
+  }
 }
