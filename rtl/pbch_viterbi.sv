@@ -187,7 +187,6 @@ module pbch_viterbi
   logic       bits_final;
   logic [5:0] bits_step;
   logic       acs_valid;
-  logic       acs_first;
   logic       acs_phase;
   logic       acs_final;
   logic [5:0] acs_step;
@@ -201,7 +200,6 @@ module pbch_viterbi
       bits_final <= 1'b0;
       bits_step <= '0;
       acs_valid <= 1'b0;
-      acs_first <= 1'b0;
       acs_phase <= 1'b0;
       acs_final <= 1'b0;
       acs_step <= '0;
@@ -212,7 +210,6 @@ module pbch_viterbi
       bits_final <= reading && read_final;
       bits_step <= read_step;
       acs_valid <= bits_valid;
-      acs_first <= bits_first;
       acs_phase <= bits_phase;
       acs_final <= bits_final;
       acs_step <= bits_step;
@@ -257,22 +254,47 @@ module pbch_viterbi
     logic [9:0]  branch_a;
     logic [9:0]  branch_b;
 
+    logic unit_first;
+
+    // Copy the first-step flag into every unit
+    // A single register would drive hundreds of select inputs spread across
+    // the array, so each unit keeps its own copy of the same stage.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        unit_first <= 1'b0;
+      end else begin
+        unit_first <= bits_first;
+      end
+    end
+
     if (PHASES == 1) begin : g_direct
       assign metric_a = metric[LOW];
       assign metric_b = metric[LOW + 32];
-      assign tag_a = acs_first ? 6'(LOW) : tag[LOW];
-      assign tag_b = acs_first ? 6'(LOW + 32) : tag[LOW + 32];
+      assign tag_a = unit_first ? 6'(LOW) : tag[LOW];
+      assign tag_b = unit_first ? 6'(LOW + 32) : tag[LOW + 32];
     end else begin : g_shared
+      logic       unit_phase;
       logic [5:0] predecessor_a;
       logic [5:0] predecessor_b;
 
+      // Copy the phase flag into every unit, for the same reason
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          unit_phase <= 1'b0;
+        end else begin
+          unit_phase <= bits_phase;
+        end
+      end
+
       // Take states 16 to 31 and 48 to 63 in the second phase
-      assign predecessor_a = acs_phase ? 6'(LOW + 16) : 6'(LOW);
-      assign predecessor_b = acs_phase ? 6'(LOW + 48) : 6'(LOW + 32);
-      assign metric_a = acs_phase ? metric[LOW + 16] : metric[LOW];
-      assign metric_b = acs_phase ? metric[LOW + 48] : metric[LOW + 32];
-      assign tag_a = acs_first ? predecessor_a : (acs_phase ? tag[LOW + 16] : tag[LOW]);
-      assign tag_b = acs_first ? predecessor_b : (acs_phase ? tag[LOW + 48] : tag[LOW + 32]);
+      assign predecessor_a = unit_phase ? 6'(LOW + 16) : 6'(LOW);
+      assign predecessor_b = unit_phase ? 6'(LOW + 48) : 6'(LOW + 32);
+      assign metric_a = unit_phase ? metric[LOW + 16] : metric[LOW];
+      assign metric_b = unit_phase ? metric[LOW + 48] : metric[LOW + 32];
+      assign tag_a = unit_first ? predecessor_a : (unit_phase ? tag[LOW + 16] : tag[LOW]);
+      assign tag_b = unit_first ? predecessor_b : (unit_phase ? tag[LOW + 48] : tag[LOW + 32]);
     end
 
     assign branch_a = branch[QUADRANT][PATTERN_A];
