@@ -312,7 +312,7 @@ def read_hex(path):
 
 def test_cases_match_model():
     names = sorted(path.name[:-len(".stream.hex")] for path in CASES.glob("*.stream.hex"))
-    assert len(names) == 9, names
+    assert len(names) == 10, names
     for name in names:
         words = read_hex(CASES / f"{name}.stream.hex")
         expected = read_hex(CASES / f"{name}.expect.hex")
@@ -339,6 +339,24 @@ def test_cases_match_model():
             ranks.append(field(result, 39, 2))
         if name == "second_best":
             assert ranks[:6] == [1, 1, 2, 2, 3, 3] and ranks[6] in (2, 3), ranks
+
+
+def test_mutant_hunt_tells_faults_apart():
+    """Each search of mutant_hunt must give another result under the fault it was chosen for."""
+    sys.path.insert(0, str(CASES.parent))
+    import gen_cases
+    words = read_hex(CASES / "mutant_hunt.stream.hex")
+    faults = [0, 0, 1, 1, 2, 2]
+    end = 0
+    for fault in faults:
+        begin = end
+        end = next(index for index in range(begin, len(words))
+                   if (words[index] >> 32) & 0xFFFF == model.COMMAND_SEARCH) + 1
+        right = model.Block().run(words[begin:end])
+        with gen_cases.Patched(viterbi=gen_cases.FAULTS[fault][1]):
+            faulty = model.Block().run(words[begin:end])
+        assert right != faulty, (fault, begin)
+    assert (words[end] >> 32) & 0xFFFF == model.COMMAND_END
 
 
 def main():

@@ -761,6 +761,10 @@ module chindwin_pbch_tb;
     // Check that busy falls after the last result
     status_idle();
     reg_check(REG_STATUS, {14'h0, model_error, 1'b0}, "status after a search");
+
+    // Read back the configuration, which the start write and later writes must not change
+    reg_check(REG_CONFIG, {8'h0, written}, "configuration after a search");
+    reg_check(REG_CELL_ID, {7'h0, cell_id}, "cell identity after a search");
   endtask
 
   // Play a case from its first word
@@ -951,6 +955,30 @@ module chindwin_pbch_tb;
     reg_check(REG_CELL_ID, 16'h00A5, "cell identity read back");
     reg_check(REG_SCRATCH, 16'h5AA5, "scratch read back");
     reg_check(REG_STATUS, 16'h0, "no error after accepted writes");
+
+    // Write patterns to every register and read each back after writes to the others
+    note("check group: register patterns");
+    begin
+      logic [15:0] patterns[$];
+      patterns = '{16'hFFFF, 16'hAAAA, 16'h5555, 16'h0000};
+      for (int position = 0; position < 16; position++) begin
+        patterns.push_back(16'h0001 << position);
+        patterns.push_back(~(16'h0001 << position));
+      end
+      foreach (patterns[index]) begin
+        reg_write_expect(REG_CELL_ID, patterns[index], 1'b1, "cell identity pattern");
+        reg_write_expect(REG_CONFIG, ~patterns[index], 1'b1, "configuration pattern");
+        reg_write_expect(REG_SCRATCH, {patterns[index][7:0], patterns[index][15:8]}, 1'b1, "scratch pattern");
+        reg_write_expect(REG_CTRL, patterns[index] & 16'hFFFE, 1'b1, "control pattern without start");
+        reg_write_expect(REG_STATUS, patterns[index], 1'b1, "status pattern");
+        reg_read(REG_CELL_ID, data);
+        reg_read(REG_CONFIG, data);
+        reg_read(REG_SCRATCH, data);
+        reg_read(REG_CTRL, data);
+        reg_read(REG_STATUS, data);
+      end
+      reg_write_expect(REG_SCRATCH, 16'h5AA5, 1'b1, "scratch write");
+    end
     results_allowed = 1'b0;
     repeat (2000) @(negedge clk_core);
     reg_check(REG_STATUS, 16'h0, "no search without a start");
@@ -1544,7 +1572,10 @@ module chindwin_pbch_tb;
         play_case("ltem_offsets");
       end
       "fullscale": play_case("fullscale");
-      "second_best": play_case("second_best");
+      "second_best": begin
+        play_case("second_best");
+        play_case("mutant_hunt");
+      end
       "masks": begin
         play_case("masks");
         core_reset(RESET_MIN_NS);

@@ -6,6 +6,8 @@ import sys
 import time
 from pathlib import Path
 
+import numpy as np
+
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 import pbch_model as model
 
@@ -155,6 +157,230 @@ def tail_tie_and_middle_flip(rng, code_bits):
 def two_middle_flips(rng, code_bits):
     return [(rng.randrange(code_bits), rng.uniform(0.45, 0.65)),
             (rng.randrange(code_bits), rng.uniform(0.3, 0.55))]
+
+
+# Model single faults of the decoder
+
+class Patched:
+    """Replace attributes of the model for the duration of a with block."""
+
+    def __init__(self, **replacements):
+        self.replacements = replacements
+        self.saved = {}
+
+    def __enter__(self):
+        for name, value in self.replacements.items():
+            self.saved[name] = getattr(model, name)
+            setattr(model, name, value)
+
+    def __exit__(self, *exception):
+        for name, value in self.saved.items():
+            setattr(model, name, value)
+
+
+def acs_logic(metric_a, metric_b, branch_b, fault):
+    """Decision and clipped difference as the carry-save add-compare-select logic forms them.
+
+    The logic takes cand_b - cand_a as metric_b + ~metric_a + 1 + 2 * branch_b, since branch_a = -branch_b.
+    fault "sum_bit0" inverts bit 0 of metric_b ^ ~metric_a, and "inverse_bit1" inverts bit 1 of ~metric_a.
+    """
+    inverse_a = ~metric_a & model.METRIC_MASK
+    if fault == "inverse_bit1":
+        inverse_a ^= 2
+    addend = (2 * branch_b) & model.METRIC_MASK
+    mixed = metric_b ^ inverse_a
+    if fault == "sum_bit0":
+        mixed ^= 1
+    partial_sum = mixed ^ addend
+    partial_carry = ((metric_b & inverse_a) | (metric_b & addend) | (inverse_a & addend)) & 0x1FFF
+    difference = (partial_sum + (partial_carry << 1 | 1)) & model.METRIC_MASK
+    decision = difference >> 13
+    low = difference & 15
+    if decision:
+        delta = (-low) & 15 if difference >> 4 == 0x3FF and low != 0 else 15
+    else:
+        delta = low if difference >> 4 == 0 else 15
+    return decision, delta
+
+
+def viterbi_with_acs_fault(unit, fault):
+    """Viterbi decoder whose unit serves new states unit and unit + 32 with one faulty ACS."""
+    faulty_states = (unit, unit + 32)
+
+    def viterbi(soft, code_bits):
+        received = np.array(soft, dtype=np.int64).reshape(code_bits, 3)
+        metrics = np.zeros(64, dtype=np.int64)
+        decisions = np.zeros((code_bits, 64), dtype=np.int64)
+        deltas = np.zeros((code_bits, 64), dtype=np.int64)
+        for _ in range(model.PASSES):
+            tags = model.STATES.copy()
+            for k in range(code_bits):
+                branch_b = model.SIGN_B @ received[k]
+                candidate_a = (metrics[model.PREDECESSOR_A] + model.SIGN_A @ received[k]) & model.METRIC_MASK
+                candidate_b = (metrics[model.PREDECESSOR_B] + branch_b) & model.METRIC_MASK
+                decision = (model.signed14(candidate_b - candidate_a) < 0).astype(np.int64)
+                delta = np.minimum(15, np.abs(model.signed14(candidate_a - candidate_b)))
+                for j in faulty_states:
+                    decision[j], delta[j] = acs_logic(int(metrics[model.PREDECESSOR_A[j]]),
+                                                      int(metrics[model.PREDECESSOR_B[j]]), int(branch_b[j]), fault)
+                metrics = np.where(decision == 1, candidate_b, candidate_a)
+                tags = np.where(decision == 1, tags[model.PREDECESSOR_B], tags[model.PREDECESSOR_A])
+                decisions[k] = decision
+                deltas[k] = delta
+        return model.Trellis(metrics, tags, decisions, deltas)
+
+    return viterbi
+
+
+def viterbi_with_delta_bit_set(state, bit):
+    """Viterbi decoder whose decision macro stores one bit of one state's difference as 1."""
+    correct = model.viterbi
+
+    def viterbi(soft, code_bits):
+        trellis = correct(soft, code_bits)
+        trellis.deltas[:, state] |= 1 << bit
+        return trellis
+
+    return viterbi
+
+
+# List the faults to tell apart, each with its faulty Viterbi decoder
+FAULTS = (
+    ("difference bit 2 of state 32 stored as 1", viterbi_with_delta_bit_set(32, 2)),
+    ("ACS of states 16 and 48 with bit 0 of its partial sum inverted", viterbi_with_acs_fault(16, "sum_bit0")),
+    ("ACS of states 23 and 55 with bit 1 of ~metric_a inverted", viterbi_with_acs_fault(23, "inverse_bit1")),
+)
+
+
+def check_acs_logic():
+    """The fault-free ACS logic must give the model's decision and difference, and each fault must change them."""
+    rng = random.Random(5)
+    samples = []
+    for _ in range(20000):
+        metric_a = rng.randrange(1 << 14)
+        metric_b = (metric_a + rng.randint(-4572, 4572)) & model.METRIC_MASK
+        branch_b = rng.randint(-381, 381)
+        candidate_a = (metric_a - branch_b) & model.METRIC_MASK
+        candidate_b = (metric_b + branch_b) & model.METRIC_MASK
+        difference = model.signed(candidate_b - candidate_a, 14)
+        samples.append((metric_a, metric_b, branch_b, (int(difference < 0), min(15, abs(difference)))))
+    for fault in (None, "sum_bit0", "inverse_bit1"):
+        changed = sum(acs_logic(metric_a, metric_b, branch_b, fault) != wanted
+                      for metric_a, metric_b, branch_b, wanted in samples)
+        if (changed == 0) != (fault is None):
+            raise RuntimeError(f"ACS logic with fault {fault} changes {changed} of {len(samples)} samples")
+        print(f"  ACS logic with fault {fault}: {changed} of {len(samples)} samples changed", flush=True)
+
+
+# Search seeds for windows that tell a fault apart
+
+def differing_entries(word, bit):
+    """Soft-bit indices whose coded bit changes when one word bit is flipped."""
+    other = list(word)
+    other[bit] ^= 1
+    return {n for n, (x, y) in enumerate(zip(model.encode(word), model.encode(other))) if x != y}
+
+
+def weak_merge_weights(standard, word, merges, rng):
+    """Weight of each rate-matched position: 1 carries the word's bit, -1 the other bit, 0 no energy.
+
+    For each merge (bit, margin) the positions of the coded bits that the word bit changes are turned until
+    the word leads the codeword with that bit flipped by margin LLRs of 1 (it trails when the margin is
+    negative). The margin between the two paths where they merge is then twice that.
+    """
+    index_of_rank = model.rank_to_index(standard.code_bits)
+    ranks = len(index_of_rank)
+    weights = [1] * standard.rate_matched_bits
+    for bit, margin in merges:
+        entries = differing_entries(word, bit)
+        positions = [e for e in range(standard.rate_matched_bits) if index_of_rank[e % ranks] in entries]
+        rng.shuffle(positions)
+        lead = len(positions)
+        for e in positions:
+            if lead - margin >= 2:
+                weights[e] = -1
+                lead -= 2
+            elif lead - margin == 1:
+                weights[e] = 0
+                lead -= 1
+        if lead != margin:
+            raise RuntimeError(f"margin {margin} out of reach for word bit {bit}")
+    return weights
+
+
+def weighted_symbols(transmission, weights):
+    """QPSK symbols of TTI 0 with each position turned or blanked by its weight."""
+    standard = transmission.standard
+    word = model.attach_crc(transmission.payload(0), transmission.mask)
+    coded = model.encode(word)
+    index_of_rank = model.rank_to_index(standard.code_bits)
+    ranks = len(index_of_rank)
+    bits = [coded[index_of_rank[e % ranks]] ^ (weights[e] < 0) for e in range(standard.rate_matched_bits)]
+    bits = model.scramble(bits, transmission.cell_id)
+    levels = [(1 - 2 * bit) * abs(weight) for bit, weight in zip(bits, weights)]
+    size = standard.segment_bits
+    return lambda segment: [complex(levels[segment * size + 2 * j], levels[segment * size + 2 * j + 1])
+                            for j in range(size // 2)]
+
+
+def steer_payload(transmission, step, state):
+    """Set payload bits so that every path through the given step is in the given state after it."""
+    payload = transmission.payload(0)
+    for bit in range(6):
+        payload[step - bit] = (state >> bit) & 1
+
+
+def find_fault_window(standard, states, faulty_viterbi, first_seed):
+    """Whole-TTI window that the right model decodes right and the faulty model decodes otherwise.
+
+    The window is noise-free with LLRs of magnitude 1. The codeword with one word bit flipped wins or ties its
+    merge with the right path by a small margin, at a step where the path is in one of the given states, so
+    that rank 0 is wrong and the branch at that step gives the right word, or a tie decides. A second word bit
+    often gets a rival merge that the right path wins by a small margin, so that a faulty difference can
+    change the order of the branch steps.
+    """
+    shift = 7
+    for seed in range(first_seed, first_seed + MAX_TRIALS):
+        rng = random.Random(seed)
+        cell_id = rng.randrange(504)
+        transmission = Transmission(standard, cell_id, rng.randrange(standard.masks), rng)
+
+        # Steer the path and weaken one merge, often with a rival merge
+        flipped = rng.randrange(0, standard.payload_bits - 6)
+        steer_payload(transmission, flipped + 6, rng.choice(states))
+        merges = [(flipped, -rng.randint(0, 4))]
+        if rng.random() < 0.8:
+            rival = rng.choice([bit for bit in range(standard.code_bits - 6) if abs(bit - flipped) >= 7])
+            merges.append((rival, rng.randint(1, 5)))
+        word = model.attach_crc(transmission.payload(0), transmission.mask)
+        symbols = weighted_symbols(transmission, weak_merge_weights(standard, word, merges, rng))
+
+        # Write the window and its search
+        slot_offset = rng.randrange(standard.segments)
+        fragment = model.Stream()
+        fragment.subframe(rng.getrandbits(16), restart=True)
+        write_segments(fragment, transmission, range(standard.segments), slot_offset, 1, 4000, 0, rng,
+                       symbols=symbols)
+        truths = []
+        search_window(fragment, transmission, 0, slot_offset, shift, truths)
+        hypothesis = truths[0][0]
+        config = fragment.words[-1] & 0xFF
+        unit = model.SymbolUnit()
+        for beat in fragment.words[:-1]:
+            unit.beat((beat >> 32) & 0xFFFF, beat & 0xFFFFFFFF)
+
+        # Dematch once, then decode with the right and the faulty decoder
+        _, oldest, _ = model.split_config(config)
+        soft = model.dematch(unit.buffer, standard, oldest, hypothesis, shift, cell_id)
+        with Patched(dematch=lambda *arguments: soft):
+            right = model.decode_hypothesis(unit.buffer, config, cell_id, hypothesis)
+            if not right.match or right.payload != model.pack_payload(transmission.payload(0)):
+                continue
+            with Patched(viterbi=faulty_viterbi):
+                faulty = model.decode_hypothesis(unit.buffer, config, cell_id, hypothesis)
+        if faulty.result != right.result:
+            return seed, right, faulty, fragment, truths[0]
+    raise RuntimeError(f"no window tells the fault apart in {MAX_TRIALS} seeds from {first_seed}")
 
 
 # Build the cases
@@ -324,6 +550,30 @@ def case_short():
     return stream, truths
 
 
+def case_mutant_hunt():
+    check_acs_logic()
+    stream = model.Stream()
+    truths = []
+    plans = ((model.NBIOT, 0, 32, 11000),
+             (model.LTEM, 0, 32, 12000),
+             (model.NBIOT, 1, 16, 13000),
+             (model.NBIOT, 1, 48, 14000),
+             (model.NBIOT, 2, 23, 15000),
+             (model.NBIOT, 2, 55, 16000))
+    for standard, fault, state, first_seed in plans:
+        name, faulty_viterbi = FAULTS[fault]
+        seed, right, faulty, fragment, truth = find_fault_window(standard, (state,), faulty_viterbi, first_seed)
+        label = "NB-IoT" if standard.mode else "LTE-M"
+        print(f"  {label}, {name}, state {state}: seed {seed} ({seed - first_seed + 1} tried), right match at "
+              f"rank {right.rank}, faulty {'match at rank ' + str(faulty.rank) if faulty.match else 'no match'}",
+              flush=True)
+        stream.words.extend(fragment.words)
+        stream.beats += fragment.beats
+        stream.searches += fragment.searches
+        truths.append(truth)
+    return stream, truths
+
+
 DESCRIPTIONS = {
     "workload": "NB-IoT, eight segments of 100 REs with eight repetitions each, then three searches. "
                 "Between searches the window slides by one segment, written over with eight repetitions. "
@@ -347,6 +597,14 @@ DESCRIPTIONS = {
                    "newer group is decoded.",
     "short": "One NB-IoT search over one repetition of each segment, with an idle gap before the search, "
              "for the reset tests.",
+    "mutant_hunt": "Noise-free windows with LLRs of 1, found by a seeded search so that the right decoder and a "
+                   "decoder with one fault give different results, while the right one decodes the right payload "
+                   "(the expected results are the right decoder's). A codeword with one word bit flipped wins "
+                   "or ties its merge with the right path by a small margin, often beside a rival merge, at a "
+                   "step where the path is in a chosen state. The faults: difference bit 2 of state 32 stored "
+                   "as 1 (NB-IoT and LTE-M), the ACS of states 16 and 48 with bit 0 of its partial sum "
+                   "inverted (state 16, state 48), and the ACS of states 23 and 55 with bit 1 of ~metric_a "
+                   "inverted (state 23, state 55).",
 }
 
 
@@ -360,6 +618,7 @@ CASE_FUNCTIONS = {
     "nosignal": case_nosignal,
     "equal_split": case_equal_split,
     "short": case_short,
+    "mutant_hunt": case_mutant_hunt,
 }
 
 
