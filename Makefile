@@ -6,7 +6,7 @@ CONFIG := signoff/chindwin_pbch.toml
 NUM_THREADS ?= 4
 export NUM_THREADS
 
-.PHONY: all model-test cases cases-check bench mutants coverage early check-floorplan ci signoff clean
+.PHONY: all model-test cases cases-check bench early check-floorplan ci signoff clean
 
 all: flow-place
 
@@ -21,15 +21,9 @@ cases-check:
 	$(PYTHON) tests/gen_cases.py --out build/cases
 	diff -r -q --exclude=README.rst build/cases tests/cases
 
-# Bench on the RTL, through the sign-off command
+# Bench on the RTL, its mutants and coverage, through the sign-off command
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
-
-mutants:
-	signoff run $(CONFIG) --only mutants
-
-coverage:
-	signoff run $(CONFIG) --only coverage
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 # Physical flow stages
 include flow/flow.mk

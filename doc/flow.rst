@@ -1,0 +1,137 @@
+Flow
+====
+
+The physical flow is a chain of Yosys and OpenROAD scripts in ``flow/``, one
+script a stage, driven by ``make`` from the repository root. Each stage reads
+the database of the stage before it and writes its own to
+``build/flow/STAGE/STAGE.odb``, with its log and reports beside it. A stage
+is rebuilt when its input database or its own scripts change, so you can
+rerun a later stage alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Result
+   * - ``make synth``
+     - ``flow/synth.tcl``
+     - ``build/flow/synth/chindwin_pbch.v``, cell count and area per unit in ``units.rpt``
+   * - ``make scan``
+     - ``flow/scan.tcl``
+     - every flip-flop replaced by its scan equivalent
+   * - ``make floorplan``
+     - ``flow/floorplan.tcl``
+     - die and core, memories, pins, blockages and the ACS fence
+   * - ``make pdn``
+     - ``flow/pdn.tcl``
+     - block power grid and memory grids
+   * - ``make place`` (or ``make flow-place``)
+     - ``flow/place.tcl``
+     - placed and repaired design, timing and congestion reports, ``place.png``
+
+``flow/settings.tcl`` holds what the OpenROAD stages share: the kit's views,
+the slow and fast corners, and the procedures that find memories and units by
+name. Set ``NUM_THREADS`` (default 4) to change the thread count of every
+stage.
+
+Synthesis
+---------
+
+Synthesis reads the sources that ``design.json`` lists with ``read_slang``
+and keeps the hierarchy until technology mapping is done. Each cell therefore
+keeps its unit's instance path when the design is flattened, which the
+floorplan needs to fence the ACS array and the per-unit report needs to count
+cells. Registers are named after the RTL signal they hold, with a ``_reg``
+suffix. Logic is mapped at the slow corner with ABC's area script, which maps
+for delay and gives faster logic on this kit than the speed script. The
+buffers that ABC leaves are removed at the floorplan.
+
+Scan
+----
+
+The scan stage replaces every flip-flop by its scan equivalent before the
+power grid is built, since ``scan_replace`` fails on this kit once the grid
+exists. Until the chains are stitched, each scan flip-flop takes ``scan_en``
+on its scan enable and its own output on its scan input, so the scan enable
+tree and the output loads are already present in placement. The chains will
+be stitched after global placement: chain 0 holds the ``ring_clk``
+flip-flops, chains 1 to 7 the ``clk_core`` flip-flops.
+
+Floorplan
+---------
+
+The core is sized from all instance area, memories included, at 47%
+utilization, in a die with an aspect ratio of 3.5. Every memory position is
+derived from the core outline and the memory sizes:
+
+* The north row (R0, pins facing south) holds ``u_softbuf0`` at the west
+  edge, ``u_decision1`` in the middle and ``u_decision4`` against the north
+  edge, with ``u_decision0`` 60 um below it.
+* The south row (MX, pins facing north) holds ``u_softbuf1`` at the west
+  edge, ``u_decision2`` after a 140 um channel for the symbol stream pins,
+  and ``u_decision3``.
+* The spare width east of the rows is split between the ``clk_core``
+  channel and the free east corners.
+
+Rows are cut 10 um around each memory, and soft placement blockages cover the
+channels between neighbours in a row. The ACS array has an inclusive region
+in the middle of the band. Its outline is at most the plan's 1,000 um by
+560 um, and it shrinks to twice the array's cell area, so that the array is
+placed densely. A Metal5 routing
+blockage of 75 tracks lies over the middle of each south-row memory, reserved
+for the east-edge revision. Pins are placed on the edges that the
+specification gives, with buses in bit order, on Metal3 (west edge) and
+Metal4 (north and south edges).
+
+Power grid
+----------
+
+The block grid has Metal1 rails, horizontal Metal5 stripes and vertical
+TopMetal1 stripes, which are the block's supply pins. TopMetal2 is left to the
+chip grid. Each memory has its own grid of Metal5 stripes across its Metal4
+supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). On the south-row memories
+these stripes come in two sets, below and above the reserved band.
+
+Placement
+---------
+
+The placement stage first checks that every memory is fixed, lies inside the
+die and overlaps no other, and that ``check_setup`` finds no unconstrained
+endpoint or unclocked register. It then places the cells with timing-driven
+global placement, buffers the ports, repairs slew, capacitance and fanout,
+legalizes, and repairs setup with ideal clocks. The setup repair works on
+the worst endpoints in at most 20 passes, so that the stage takes minutes
+rather than hours. The stage fails on a ``check_placement`` error, on a
+supply pin that is left unconnected, and on a ``check_power_grid`` error.
+
+Note that nets with more than 200 loads (the resets and ``scan_en``) are held
+unchanged during global placement, because the resizer inside timing-driven
+placement stops with RSZ-2008 on the synchronized reset net. They are
+buffered by ``repair_design`` afterwards.
+
+Reports go to ``build/flow/place/``: the worst setup paths at the slow corner
+with ideal clocks (``setup.rpt``), hold at the fast corner (``hold.rpt``),
+electrical violations, a congestion estimate from a short global route of
+five congestion iterations (``congestion.rpt``, summary in ``place.log``), and
+a picture of the placement without the grid (``place.png``). The global route
+is for the report only, so ``place.odb`` holds no route guides.
+
+Constraints
+-----------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` set the mode's
+``clk_core`` period and case analysis, and then read
+``constraints/common.tcl`` for clocks, derates, drivers, loads, port budgets
+and exceptions. Every stage reads the functional constraints and stops on any
+warning while reading them, so that a constraint that names nothing fails the
+stage.
+
+Checks
+------
+
+``make check-floorplan`` runs ``flow/check_floorplan.tcl`` on the floorplan
+and placed databases. It prints each check and exits with an error if one
+fails. It checks the utilization at the floorplan, the die aspect ratio, the
+memory orientations, their edges and channels, the pin edges, the signal and
+grid layers, and the reserved Metal5 band over the south row.

@@ -1,0 +1,51 @@
+# Flow stages
+
+FLOW_BUILD ?= build/flow
+DESIGN_JSON ?= design.json
+DESIGN_TOP ?= chindwin_pbch
+CORE_PERIOD_NS ?= 7.30
+NUM_THREADS ?= 4
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+export FLOW_BUILD DESIGN_JSON DESIGN_TOP CORE_PERIOD_NS NUM_THREADS
+
+# Read the source list of the design
+DESIGN_SOURCES := $(addprefix $(dir $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null))
+
+FLOW_SETTINGS := flow/settings.tcl
+FLOW_CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+FLOW_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
+
+# Run a stage script, keeping its log beside its database
+define run_openroad
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/$(1).log -exit flow/$(1).tcl
+endef
+
+.PHONY: synth scan floorplan pdn place flow-place
+.DELETE_ON_ERROR:
+
+synth: $(FLOW_NETLIST)
+scan: $(FLOW_BUILD)/scan/scan.odb
+floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn/pdn.odb
+place: $(FLOW_BUILD)/place/place.odb
+flow-place: place
+
+# ABC hangs where TMPDIR is long, so synthesis runs with /tmp.
+$(FLOW_NETLIST): flow/synth.tcl $(DESIGN_JSON) $(DESIGN_SOURCES)
+	@mkdir -p $(FLOW_BUILD)/synth
+	STAGE_DIR=$(FLOW_BUILD)/synth TMPDIR=/tmp $(YOSYS) -l $(FLOW_BUILD)/synth/synth.log -c flow/synth.tcl
+
+$(FLOW_BUILD)/scan/scan.odb: $(FLOW_NETLIST) flow/scan.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+	$(call run_openroad,scan)
+
+$(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/scan/scan.odb flow/floorplan.tcl $(FLOW_SETTINGS)
+	$(call run_openroad,floorplan)
+
+$(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/floorplan/floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
+	$(call run_openroad,pdn)
+
+$(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/pdn/pdn.odb flow/place.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+	$(call run_openroad,place)

@@ -1,0 +1,82 @@
+# Flow settings for OpenROAD stages
+
+set top $::env(DESIGN_TOP)
+set build $::env(FLOW_BUILD)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set_thread_count $::env(NUM_THREADS)
+
+# Kit views
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set macro_lefs [lmap name $macros {string cat $kit/sg13g2_sram/lef/$name.lef}]
+
+# Read Liberty for both corners
+# The SRAMs have no fast view at -40 C, so their -55 C view stands in.
+proc read_corners {} {
+  global kit macros
+  define_corners slow fast
+  read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach macro $macros {
+    read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+  }
+}
+
+# Load a stage's database with its timing views
+proc load_stage {stage} {
+  global build platform
+  read_corners
+  read_db $build/$stage/$stage.odb
+  source $platform/setRC.tcl
+  puts "flow: loaded $build/$stage/$stage.odb"
+}
+
+# Read a mode's constraints, failing on any warning
+# A constraint that names nothing only warns in OpenSTA, so the stage stops on
+# every warning that reading the file prints.
+proc read_constraints {mode} {
+  set ::clock_tree_built 0
+  tee -quiet -variable messages [list read_sdc constraints/$mode.sdc]
+  set warnings [regexp -all -inline -line {^.*\[WARNING STA-\d+\].*$} $messages]
+  foreach warning $warnings {
+    puts "flow: constraint error: $warning"
+  }
+  if {[llength $warnings]} {
+    error "constraints/$mode.sdc: [llength $warnings] unmatched or faulty constraints"
+  }
+  puts "flow: read constraints/$mode.sdc without warnings"
+}
+
+# Find instances by master type or by unit prefix
+# Flat netlists from Yosys join hierarchy levels with dots.
+proc macro_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc unit_macro {unit} {
+  foreach inst [macro_instances] {
+    if {[string match "$unit\[./\]*" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no macro under unit $unit"
+}
+
+proc unit_instances {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
