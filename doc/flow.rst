@@ -44,8 +44,7 @@ keeps its unit's instance path when the design is flattened, which the
 floorplan needs to fence the ACS array and the per-unit report needs to count
 cells. Registers are named after the RTL signal they hold, with a ``_reg``
 suffix. Logic is mapped at the slow corner with ABC's area script, which maps
-for delay and gives faster logic on this kit than the speed script. The
-buffers that ABC leaves are removed at the floorplan.
+for delay and gives faster logic on this kit than the speed script.
 
 Scan
 ----
@@ -61,7 +60,9 @@ flip-flops, chains 1 to 7 the ``clk_core`` flip-flops.
 Floorplan
 ---------
 
-The core is sized from all instance area, memories included, at 47%
+The floorplan stage first removes the synthesis buffers and gives every tied
+pin its own tie cell, since the resizer does not buffer tie nets. The core is
+sized from all instance area, memories included, at 47%
 utilization, in a die with an aspect ratio of 3.5. Every memory position is
 derived from the core outline and the memory sizes:
 

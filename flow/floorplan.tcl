@@ -8,6 +8,13 @@ set dbu [$block getDbUnitsPerMicron]
 # No clock tree exists yet, so removing every buffer is intended here.
 remove_buffers
 
+# Give every tied pin its own tie cell
+# Synthesis leaves one tie cell a module, and the resizer never buffers a tie
+# net, so the reset pins of flops without a reset would see one net of
+# thousands of loads.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
 # Size the core from all instance area, macros included
 # The core's corner sits on the site and row grid, which fixes the margins.
 set target_utilization 0.47
