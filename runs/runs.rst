@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.22 ns setup uncertainty, ideal clocks before
+the clock tree. Overflow and wire length come from a global route made for the
+report at placement. The records beside this file give the cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit of the RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area with macros (um2)
+     - record
+   * - synthesis, 64 units
+     - 26de3d5
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - about 1,460,000
+     - 2026-12-23-synth-first.rst
+   * - synthesis, 32 units
+     - 0748bb5
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,305,322
+     - 2026-12-23-synth-first.rst
+   * - placement 1
+     - 0748bb5
+     - placement
+     - -6.953
+     - -7,389
+     - not kept
+     - 151,099
+     - not run
+     - 1,305,322 synthesized
+     - 2026-12-24-place.rst
+   * - placement 2
+     - 94c445c
+     - placement
+     - -3.849
+     - -1,545
+     - +0.294
+     - 4,526
+     - not run
+     - 1,305,322 synthesized
+     - 2026-12-24-place.rst
