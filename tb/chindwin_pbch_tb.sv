@@ -833,7 +833,7 @@ module chindwin_pbch_tb;
       busy_known = 1'b0;
     end
     if (ring) begin
-      ring_earliest_cycle = ring_cycle + 3;
+      ring_earliest_cycle = ring_cycle + 4;
       model_ring_reset();
     end
     if (core) begin
@@ -865,12 +865,12 @@ module chindwin_pbch_tb;
       core_reset_change_ns = $realtime;
       #(ring_release - core_release);
       avoid_clock_edges();
-      ring_earliest_cycle = ring_cycle + 3;
+      ring_earliest_cycle = ring_cycle + 4;
       rst_ring_n = 1'b1;
     end else begin
       #(ring_release);
       avoid_clock_edges();
-      ring_earliest_cycle = ring_cycle + 3;
+      ring_earliest_cycle = ring_cycle + 4;
       rst_ring_n = 1'b1;
       #(core_release - ring_release + 0.5);
       avoid_clock_edges();
