@@ -1,5 +1,5 @@
-Placement runs 1 and 2
-======================
+Placement runs 1 to 4
+=====================
 
 Both runs took the full design from synthesis through global placement,
 ``repair_design``, detailed placement and a bounded ``repair_timing`` (worst
@@ -79,6 +79,117 @@ not reach it. The electrical report still listed 2,999 slew violations, all on
 reset pins of registers without a reset, which one tie cell drove. The floorplan
 stage now gives each tied pin its own tie cell.
 
-What is open: the placed slack misses the goal of -0.37 ns by about 3.5 ns.
-The next runs test a full timing repair and the tie-cell fix. No clock tree,
-routing or scan stitching has been run.
+Run 3
+-----
+
+Run 3 repeated run 2 with ``repair_tie_fanout`` at the floorplan. The slew
+violations on tied reset pins went from 2,999 to 0, and the worst slack moved
+from -3.849 to -3.682 ns (TNS -1,192 ns, overflow 6,618, hold +0.468 ns at the
+fast corner).
+
+A full repair, tried on the run 2 database
+------------------------------------------
+
+``repair_timing -repair_tns 100 -max_passes 200`` on the run 2 database (six
+threads, six minutes) moved the worst slack from -3.85 to -3.00 ns and TNS from
+-1,545 to -403 ns. The worst endpoints were then the registered metric
+differences of the write bus::
+
+   u_viterbi.g_unit[9].g_shared.unit_phase_reg/Q      0.326
+   ...metric_b[4] select (o21ai_1)                     1.310
+   ...u_acs difference and clip (17 cells, 6 buffers)  8.917
+   u_viterbi.decision_write_delta[233]_reg/D           9.639
+   slack (VIOLATED)                                    -3.005
+
+The place stage now runs the full repair (run 4).
+
+Run 4
+-----
+
+.. image:: 2026-12-24-place-run4.png
+   :width: 100%
+
+Run 4 is the committed flow (commit of the full repair) on the same netlist as
+runs 2 and 3. The repair now covers all 1,255 violating endpoints, but a fresh
+placement does not reproduce the gain seen on the run 2 database::
+
+   place: slow corner WNS -3.775 ns, TNS -597.134 ns, utilization 51.8% with macros
+   Total          1796880        879604           48.95%            15 / 16 / 8984
+
+The worst endpoints are again the registered metric differences
+(``u_viterbi.decision_write_delta[184]_reg``, -3.775 ns).
+
+Diagnosis
+---------
+
+On the repaired run 2 database the worst slack of each endpoint group was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst slack (ns)
+   * - metric differences of the write bus
+     - 256
+     - -3.005
+   * - path metrics (``end_state`` registers)
+     - 931
+     - -2.595
+   * - decisions of the write bus
+     - 64
+     - -2.108
+   * - start tags
+     - 780
+     - -1.964
+   * - soft-bit array
+     - 1,663
+     - -0.066
+   * - dematcher, list unit, symbol unit
+     - 300 to 995
+     - +0.190 to +0.989
+
+The recursion itself (metrics and tags) misses by about 2.6 ns, so pipelining
+the metric-difference clip out of the loop (it is outside the recursion) would
+gain only about 0.4 ns. Closing the rest needs the add-compare-select unit and
+its placement reworked: in these runs one unit's logic takes about 8 ns with
+wires, against about 5 ns in unit synthesis without wires, and its cells spread
+over the ACS region because every unit reads the metric registers of four
+states. These were not tried.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - run 1
+     - run 2
+     - run 3
+     - run 4
+   * - WNS (ns)
+     - -6.953
+     - -3.849
+     - -3.682
+     - -3.775
+   * - TNS (ns)
+     - -7,389
+     - -1,545
+     - -1,192
+     - -597
+   * - overflow
+     - 151,099
+     - 4,526
+     - 6,618
+     - 8,984
+   * - wire length (m)
+     - 10.4
+     - 7.57
+     - not kept
+     - 8.02
+   * - slew violations
+     - not kept
+     - 2,999
+     - 0
+     - 0
+
+What is open: the placed slack misses the goal of -0.37 ns by about 3.4 ns. No
+clock tree, routing or scan stitching has been run.

@@ -59,3 +59,23 @@ report at placement. The records beside this file give the cause and fix.
      - not run
      - 1,305,322 synthesized
      - 2026-12-24-place.rst
+   * - placement 3
+     - 94c445c
+     - placement
+     - -3.682
+     - -1,192
+     - +0.468
+     - 6,618
+     - not run
+     - 1,305,322 synthesized
+     - 2026-12-24-place.rst
+   * - placement 4
+     - 94c445c
+     - placement
+     - -3.775
+     - -597
+     - +0.468
+     - 8,984
+     - not run
+     - 1,305,322 synthesized
+     - 2026-12-24-place.rst
