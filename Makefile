@@ -6,7 +6,7 @@ CONFIG := signoff/chindwin_pbch.toml
 NUM_THREADS ?= 4
 export NUM_THREADS
 
-.PHONY: all model-test cases cases-check bench early check-floorplan ci signoff clean
+.PHONY: all model-test cases cases-check bench reset-check early check-floorplan ci signoff clean
 
 all: flow-place
 
@@ -25,6 +25,10 @@ cases-check:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
+# Control outputs known after each reset, in four-state simulation
+reset-check:
+	bash tests/reset_four_state/run.sh
+
 # Physical flow stages
 include flow/flow.mk
 
@@ -36,10 +40,10 @@ check-floorplan: build/flow/place/place.odb
 	openroad -no_init -exit flow/check_floorplan.tcl
 
 # Continuous integration
-ci: model-test cases-check bench flow-place early check-floorplan
+ci: model-test cases-check bench reset-check flow-place early check-floorplan
 
 # Full sign-off from a clean checkout
-signoff: flow-place
+signoff: flow-place reset-check
 	signoff run $(CONFIG)
 
 clean:
