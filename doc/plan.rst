@@ -563,10 +563,36 @@ ports are tied inactive and ``A_DLY`` is tied to 1.
 Floorplan
 ---------
 
-The sizes follow from the first synthesis and are recorded with that run. The die
-is a 3.5:1 rectangle between the demodulator (south) and the protocol MCU (north).
-The core is sized for 47% utilization, counting all instance area with the macros
-over the core area.
+The die is a 3.5:1 rectangle between the demodulator (south) and the protocol
+MCU (north). The core is sized for 47% utilization, counting all instance area
+with the macros over the core area. The floorplan script derives every size
+below from the synthesized netlist, so the figures change with it. These are from
+placement run 4.
+
+.. list-table:: Derived sizes
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - instance area
+     - 1,386,158 um2
+     - 0.947 mm2 of cells (with tie cells) and 0.439 mm2 of macros
+   * - core
+     - 3,237.6 um by 911.0 um
+     - 1,386,158 / 0.47 = 2.949 mm2 at an aspect of 3.5, on the row grid
+   * - die
+     - 3,257.8 um by 933.7 um
+     - core plus a margin of about 10 um, aspect 3.489
+   * - north and south rows
+     - 118.8 um (soft buffers) and 64.4 um (decision macros)
+     - macro heights, flush with the core edge
+   * - band between the rows
+     - about 670 um (west), 780 um (middle), 660 um (under the stack)
+     - core height less the rows, and the 60 um channel of the stack
+   * - ACS region
+     - 1,000 um by 560 um
+     - the plan's size; the array has about 0.16 mm2 of cells
 
 The macros are 784 um strips with their pins on one long edge, so they form a north
 row (orientation R0) and a south row (MX) with the pin edges facing the logic band
