@@ -119,6 +119,15 @@ placement does not reproduce the gain seen on the run 2 database::
 The worst endpoints are again the registered metric differences
 (``u_viterbi.decision_write_delta[184]_reg``, -3.775 ns).
 
+.. image:: 2026-12-24-place-run4-congestion.png
+   :width: 100%
+
+The estimated congestion (RUDY) of run 4, drawn by OpenROAD's ``save_image``
+from the placed database, is highest in the upper part of the ACS region below
+``u_decision1`` and in a horizontal band along the south of the logic band. The
+upper part of the region holds most of the array, and its lower part is nearly
+empty, so the array packs toward the decision macros that its write bus feeds.
+
 Diagnosis
 ---------
 
