@@ -77,9 +77,9 @@ derived from the core outline and the memory sizes:
 
 Rows are cut 10 um around each memory, and soft placement blockages cover the
 channels between neighbours in a row. The ACS array has an inclusive region
-in the middle of the band. Its outline is at most the plan's 1,000 um by
-560 um, and it shrinks to twice the array's cell area, so that the array is
-placed densely. A Metal5 routing
+in the middle of the band, with the plan's outline of 1,000 um by 560 um. A
+region of twice the array's cell area was tried and placed the recursion
+slower, because it packed the array's long butterfly nets too tightly. A Metal5 routing
 blockage of 75 tracks lies over the middle of each south-row memory, reserved
 for the east-edge revision. Pins are placed on the edges that the
 specification gives, with buses in bit order, on Metal3 (west edge) and
@@ -101,9 +101,9 @@ The placement stage first checks that every memory is fixed, lies inside the
 die and overlaps no other, and that ``check_setup`` finds no unconstrained
 endpoint or unclocked register. It then places the cells with timing-driven
 global placement, buffers the ports, repairs slew, capacitance and fanout,
-legalizes, and repairs setup with ideal clocks. The setup repair works on
-the worst endpoints in at most 20 passes, so that the stage takes minutes
-rather than hours. The stage fails on a ``check_placement`` error, on a
+legalizes, and repairs setup with ideal clocks. The setup repair covers every
+violating endpoint in at most 200 passes, which took about six minutes on
+placement run 4. The stage fails on a ``check_placement`` error, on a
 supply pin that is left unconnected, and on a ``check_power_grid`` error.
 
 Note that nets with more than 200 loads (the resets and ``scan_en``) are held
