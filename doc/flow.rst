@@ -103,7 +103,9 @@ endpoint or unclocked register. It then places the cells with timing-driven
 global placement, buffers the ports, repairs slew, capacitance and fanout,
 legalizes, and repairs setup with ideal clocks. The setup repair covers every
 violating endpoint in at most 200 passes, which took about six minutes on
-placement run 4. The stage fails on a ``check_placement`` error, on a
+placement run 4. Before each legalization, the cells that the repairs inserted
+inside the ACS region join its group, since the legalizer otherwise moves every
+non-member out of the region. The stage fails on a ``check_placement`` error, on a
 supply pin that is left unconnected, and on a ``check_power_grid`` error.
 
 Note that nets with more than 200 loads (the resets and ``scan_en``) are held

@@ -567,7 +567,7 @@ The die is a 3.5:1 rectangle between the demodulator (south) and the protocol
 MCU (north). The core is sized for 47% utilization, counting all instance area
 with the macros over the core area. The floorplan script derives every size
 below from the synthesized netlist, so the figures change with it. These are from
-placement run 4.
+placement runs 4 and 5, which share the floorplan.
 
 .. list-table:: Derived sizes
    :header-rows: 1

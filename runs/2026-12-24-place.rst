@@ -1,4 +1,4 @@
-Placement runs 1 to 4
+Placement runs 1 to 5
 =====================
 
 Both runs took the full design from synthesis through global placement,
@@ -200,5 +200,76 @@ states. These were not tried.
      - 0
      - 0
 
-What is open: the placed slack misses the goal of -0.37 ns by about 3.4 ns. No
-clock tree, routing or scan stitching has been run.
+Run 5
+-----
+
+The repair table of run 4 ended at a worst slack of -0.144 ns, yet the stage
+reported -3.775 ns after the final legalization. Legalizing the run 4 database
+again after a second repair showed why::
+
+   exp2: after repair, before legalization wns -2.03e-9
+   exp2: after legalization wns -4.34e-9
+   exp2: 653 cells moved more than 20 um in legalization
+   exp2:   319.5 um rebuffer40561 sg13g2_buf_1 from 1201 474
+
+Repair buffers join no group, and the legalizer moves a cell that is not a
+member of the ACS region's group out of the region. The buffers on the ACS paths
+were all inserted inside the region, so each ended up about 300 um from its
+driver and load.
+
+Fix: before each legalization the place stage adds every ungrouped cell that
+lies inside the region to its group (2,509 cells after ``repair_design``).
+
+.. image:: 2026-12-24-place-run5.png
+   :width: 100%
+
+::
+
+   place: 2509 new cells inside the ACS region joined its group
+   max displacement           12.2 u
+   place: slow corner WNS -0.258 ns, TNS -1.289 ns, utilization 51.6% with macros
+   Total          1796880        746226           41.53%            11 /  7 / 1338
+
+The worst path of run 5 is the end-state search of the Viterbi decoder, not the
+recursion::
+
+   u_viterbi.search_select[2]_reg/Q                    0.374
+   ...group select and compare (end_state)              3.710
+   ...u_viterbi.half[33] select                         4.480
+   rebuffer40084/X ... rebuffer40076/X (9 buffers)      5.501
+   u_viterbi.half_registered[0][75]_reg/D
+   slack (VIOLATED)                                     -0.258
+
+The repair built a chain of nine buffers on that path. The next worst endpoints
+are ``u_softbits.read_bits[7]_reg`` (-0.074 ns) and a second search register
+(-0.069 ns).
+
+.. list-table:: Run 4 against run 5
+   :header-rows: 1
+
+   * - figure
+     - run 4
+     - run 5
+   * - WNS (ns)
+     - -3.775
+     - -0.258
+   * - TNS (ns)
+     - -597
+     - -1.3
+   * - overflow
+     - 8,984
+     - 1,338
+   * - wire length (m)
+     - 8.02
+     - 6.94
+   * - largest legalization move (um)
+     - 310.7
+     - 12.2
+   * - slew violations
+     - 0
+     - 0
+
+Run 5 meets the placement goal of -0.37 ns (5% of the period). These figures
+rest on ideal clocks and placement parasitics, with the SRAMs' own Liberty
+views. No clock tree, routing or scan stitching has been run, and the worst
+paths are expected to move once the tree and the routed parasitics are in.

@@ -79,3 +79,13 @@ report at placement. The records beside this file give the cause and fix.
      - not run
      - 1,305,322 synthesized
      - 2026-12-24-place.rst
+   * - placement 5
+     - 94c445c
+     - placement
+     - -0.258
+     - -1.3
+     - +0.468
+     - 1,338
+     - not run
+     - 1,305,322 synthesized
+     - 2026-12-24-place.rst
