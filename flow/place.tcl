@@ -66,7 +66,13 @@ foreach net [$block getNets] {
 puts "place: [llength $held_nets] high-fanout nets held during global placement"
 
 # Place globally
-global_placement -timing_driven -density 0.60
+# Placement 6 (timing-driven only) diverged and reverted to a snapshot with
+# 20% overflow; its congestion estimate overflowed by 10,307 in a band from
+# x = 1,500 to 2,200 um, where the ACS cells crowd the fence's east edge
+# beside the metric registers outside it. Routability-driven placement
+# (placement 7) halved that estimate to 5,302 at the same WNS, and a global
+# route with the routing stage's adjustments left 608.
+global_placement -timing_driven -routability_driven -density 0.60
 foreach net $held_nets {
   $net setDoNotTouch 0
 }

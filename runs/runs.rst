@@ -129,3 +129,23 @@ report at placement. The records beside this file give the cause and fix.
      - not run
      - not reported
      - 2026-12-24-cts.rst
+   * - placement 7, routability-driven
+     - 31b5ab1
+     - placement
+     - -0.000
+     - -0.000
+     - +0.351
+     - 5,302 (608 with the routing stage's adjustments)
+     - not run
+     - 1,322,079 synthesized
+     - 2026-12-24-place7.rst
+   * - clock tree trial 9, repair after the tree
+     - 31b5ab1
+     - repair after the tree (placement parasitics, propagated clocks)
+     - -0.07
+     - -0.13
+     - +0.04
+     - see global route
+     - not run
+     - not reported
+     - 2026-12-24-place7.rst
