@@ -253,8 +253,15 @@ dict for {root loads} $tree_loads {
 global_connect
 
 # Buffer the resets and the enables of the copied gates, and legalize
+# The resizer leaves nets under case analysis alone, so scan_en and test_mode
+# are released for the repair, as in the placement stage. On trial 9 the repair
+# ran with them held at 0 and left the scan enables of 121 gate copies at about
+# 7 ns of slew.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $test_ports
 join_acs_region
 detailed_placement
 
