@@ -74,9 +74,23 @@ wire. A became placement 7 (``flow/place.tcl``).
    Metal5          606680        305340           50.33%             7 /  0 / 2422
    Total          1806273        806358           44.64%            16 /  9 / 5302
 
+Variant E, tried after placement 7, moved the ACS fence east as far as the
+``u_decision0`` stack allows (x = 1,087 to 2,087 um) and added an inclusive
+region ``west_band`` from the core's west edge to 20 um short of the fence,
+holding ``u_softbits`` and ``u_viterbi.u_bmu`` (24,741 instances), so that the
+soft-bit array and the branch metrics stand west of the ACS array as the
+floorplan plan has them; on placement 7 the soft-bit array's centre lies at
+x = 2,073 um, east of the fence, while it is written from the west. Its
+global placement did not converge: after 5,000 iterations the overflow still
+swung between 0.24 and 0.28, at about three times the wire length of variant
+A, and the run was stopped there. Whether a wider band or a lower density in
+it would serve was not tried.
+
 Not tried: putting the metric registers and selects into the fence group.
-By the cell areas of placement 6 that would take the fence from 42% to about
-62% full.
+By the cell areas of the floorplan database (ACS cells 164,381 um2, the rest
+of ``g_unit`` 26,086 um2, the metric and tag registers 73,157 um2,
+``g_store_shared`` 50,420 um2) that would take the fence from 34% to about 64%
+of its free area before timing repair.
 
 Clock tree trial 9 and repair
 -----------------------------
