@@ -114,8 +114,10 @@ Placement
 
 The placement stage first checks that every memory is fixed, lies inside the
 die and overlaps no other, and that ``check_setup`` finds no unconstrained
-endpoint or unclocked register. It then places the cells with timing-driven
-global placement, buffers the ports, repairs slew, capacitance and fanout,
+endpoint or unclocked register. It then places the cells with timing- and
+routability-driven global placement at a target density of 0.60 (placement 7;
+placement 6, timing-driven only, diverged and left a band of overflow at the
+ACS fence's east edge, ``runs/2026-12-24-place7.rst``), buffers the ports, repairs slew, capacitance and fanout,
 legalizes, and repairs setup with ideal clocks. The setup repair covers every
 violating endpoint in at most 200 passes, which took about six minutes on
 placement run 4. Before each legalization, the cells that the repairs inserted
