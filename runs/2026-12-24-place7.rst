@@ -129,3 +129,14 @@ scan_en free) lists:
 - four repair buffers (``fanout39404`` and others) at up to 6.9 ns of slew.
 
 Neither is fixed in this run; both need the clock-tree stage again.
+
+Global route of trial 9
+-----------------------
+
+``make grt`` (12 threads, 30 congestion iterations, adjustments 0.5, 0.35
+and 0.1) took 7 minutes for pin access and then routed on one thread. It was
+stopped after 3 h 50 min, with a debugger's stack still in FastRoute's maze
+routing; it wrote no database and no congestion report, so this run gives no
+overflow figure after the clock tree. The next trial takes the clock-tree stage
+again (with the scan-enable repair) and judges the global route after fewer
+congestion iterations.

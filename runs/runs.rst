@@ -149,3 +149,13 @@ report at placement. The records beside this file give the cause and fix.
      - not run
      - not reported
      - 2026-12-24-place7.rst
+   * - global route of trial 9
+     - 31b5ab1
+     - global routing, not ended (stopped after 3 h 50 min, still in the 30 congestion iterations' maze routing)
+     -
+     -
+     -
+     - 608 after 10 iterations at placement
+     - not run
+     - not reported
+     - 2026-12-24-place7.rst
