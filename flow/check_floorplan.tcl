@@ -211,7 +211,15 @@ foreach net {VDD VSS} {
 }
 
 # Routing layers of signal wiring
-# Placed designs have no signal wires yet; routed ones are held to Metal2..Metal5.
+# Placed designs have no signal wires yet; on routed ones every wire segment
+# and patch of a signal net lies on Metal2..Metal5. Vias down to the cells'
+# Metal1 pins are not segments and are not counted. (The first version ended
+# its walk of a wire on opcode 8, which in this release is a patch, not the
+# end; on the routed database of routing 1 it never ended.)
+set point $odb::dbWireDecoder_POINT
+set point_ext $odb::dbWireDecoder_POINT_EXT
+set patch $odb::dbWireDecoder_RECT
+set wire_end $odb::dbWireDecoder_END_DECODE
 set signal_layers {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -219,14 +227,24 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while {[set opcode [$decoder next]] != 8} {
-    set layer [$decoder getLayer]
-    if {$layer ne "NULL"} {
-      dict incr signal_layers [$layer getName]
+  set last {}
+  while {[set opcode [$decoder next]] != $wire_end} {
+    if {$opcode <= 3} {
+      # a new path, junction or short starts from its own first point
+      set last {}
+    } elseif {$opcode == $point || $opcode == $point_ext} {
+      set here [lrange [expr {$opcode == $point ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$last ne {} && $last ne $here} {
+        dict incr signal_layers [[$decoder getLayer] getName]
+      }
+      set last $here
+    } elseif {$opcode == $patch} {
+      dict incr signal_layers [[$decoder getLayer] getName]
     }
   }
+  rename $decoder ""
 }
-check signal_layers [expr {[llength [lsearch -all -inline -not -regexp [dict keys $signal_layers] {^(Metal[2-5]|Via[2-4])$}]] == 0}] \
+check signal_layers [expr {[llength [lsearch -all -inline -not -regexp [dict keys $signal_layers] {^Metal[2-5]$}]] == 0}] \
   "signal wiring on [expr {[dict size $signal_layers] ? [dict keys $signal_layers] : {no layer yet}}]"
 
 # Grid layers

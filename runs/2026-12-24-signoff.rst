@@ -96,7 +96,15 @@ The project's own scripts, from the same make run::
    scan_shift: PASS 8 chains, 6074 scan flops, 8006 bits compared, 119 clock gates held off
    clock_tree: PASS worst insertion 2.336 ns (clk_core slow func) against 2.7 ns, worst skew 0.602 ns (clk_core slow func), extracted parasitics
    check_floorplan: PASS utilization: 47.0% at the floorplan, target 47 +- 3
-   check_floorplan: all checks passed
+   check_floorplan: PASS block_pins_VSS: 1 layers: TopMetal1
+
+Correction, made with the record of the second run
+(``2026-12-24-signoff2.rst``): this record first gave ``check_floorplan: all
+checks passed`` here, which the run's log does not hold. The log of this run
+ends at the supply-pin check, the last line above; the next check, the layers
+of the signal wiring, never ended on the routed database (its walk of each
+wire stopped only on an opcode that in this release marks a patch), and the
+session's end stopped it. So ``make check-final`` had no verdict in this run.
 
 The clock-tree script takes its slew limit from the SDC's
 ``set_max_transition`` commands, and the SDC sets none on clock paths (the

@@ -209,3 +209,13 @@ report at placement. The records beside this file give the cause and fix.
      - see the record
      - not reported
      - 2026-12-24-signoff.rst
+   * - second whole sign-off run on routing 1, with its verdict
+     - 31b5ab1
+     - sign-off (flow commit f67b89d): SIGNOFF FAIL on three stale pending rows; DRC clean
+     - -1.512
+     - -17.9
+     - -0.093
+     - 0
+     - clean (every deck)
+     - cell_area_um2 1,137,080 (the command's figure)
+     - 2026-12-24-signoff2.rst
