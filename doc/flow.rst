@@ -47,6 +47,9 @@ rerun a later stage alone.
    * - ``make route``
      - ``flow/route.tcl``
      - detailed routes
+   * - ``make eco``
+     - ``flow/eco.tcl``, ``flow/extract.tcl``
+     - design, setup and hold repair on extracted parasitics of the detailed routes, incremental routing
    * - ``make final`` and ``make gds`` (or ``make flow-final``)
      - ``flow/final.tcl``, ``flow/gds.sh``
      - ``build/flow/final/chindwin_pbch.odb``, ``.def``, ``.v`` and ``.gds``, reports with extracted parasitics
@@ -211,9 +214,34 @@ rounds. A diode is one more load on its net, so it lists every diode net over
 eight loads. The rows are then filled with sg13g2_fill cells only, since the decap cells
 break the kit's rule M1.b. Detailed routing stops after 20 iterations and
 leaves its markers in ``build/flow/route/route_drc.rpt``.
-Detailed routing runs on Metal2 to Metal5. The final stage renames the cells that share a net's name (the reset tree's
+Detailed routing runs on Metal2 to Metal5.
+
+Every repair before the detailed routes works on estimated wires, and on
+routing 1 those put the worst output load at a fraction of its extracted
+value. The eco stage (``flow/eco.tcl``) therefore extracts the routed
+database and repairs on what it extracts. ``flow/extract.tcl`` takes each
+cut layer's resistance from the kit's technology LEF (20 ohm for Via1 to
+Via4, where the platform's RC script sets 2), extracts with the platform's
+rules, and reads the result at the slow corner with 12% more capacitance and
+at the fast corner with 12% less, which are the RC corners of the sign-off
+timing. With the fill removed and the global router following the edits, the
+stage moves a clock leaf buffer whose sinks see more than 0.17 ns of slew at
+the slow corner to the middle of its sinks, repairs design rules with 10% of
+slew and capacitance margin, setup with 0.05 ns and hold with 0.05 ns of
+margin, and legalizes only the new, resized and moved cells, all others being
+locked in place. It removes the wires of every net whose pins changed or
+moved, of the nets at cells within 2 um of a changed cell (the router
+otherwise stopped with DRT-1231 on a neighbour's pin), and of the nets whose
+wires this router release misreads (a turn into a point with a wire
+extension, which it reads as a diagonal segment and stops with DRT-1010).
+The detailed router then lays those nets again, with antenna diodes added and
+the changed nets routed again in up to three rounds, and the rows are filled
+again. The stage writes ``eco_placed.odb`` before its detailed routing and
+``eco.odb`` after it.
+
+The final stage renames the cells that share a net's name (the reset tree's
 buffers), since a Verilog netlist cannot hold both, and writes the database, DEF
-and netlist before extracting parasitics with the platform's rules, and ``flow/gds.sh`` streams the DEF with KLayout, merging the cell and
+and netlist before extracting parasitics as the eco stage does, and ``flow/gds.sh`` streams the DEF with KLayout, merging the cell and
 SRAM layouts from the kit.
 
 Constraints

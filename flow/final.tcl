@@ -1,22 +1,14 @@
 # Final database, netlist and reports
 source flow/settings.tcl
-load_stage route
+load_stage eco
 read_constraints func 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build/final
 
-# Rename cells that share a net's name
-# The database allows a cell and a net of one name, which a Verilog netlist
-# does not. The reset tree's buffers share their output nets' names.
-set renamed 0
-foreach inst [$block getInsts] {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    $inst rename "[$inst getName]_cell"
-    incr renamed
-  }
-}
-puts "final: $renamed cells renamed apart from their nets"
+# Rename cells that share a net's name (flow/extract.tcl)
+source flow/extract.tcl
+rename_cells_apart_from_nets
 
 # Write the final views
 # The database and DEF are written before extraction, which drops the
@@ -27,11 +19,10 @@ write_verilog $build/final/$top.v
 puts "final: wrote $build/final/$top.odb, .def and .v"
 
 # Extract and report
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-# The timer uses the extracted values only once they are read back as SPEF.
-write_spef $reports/$top.spef
-read_spef $reports/$top.spef
+# The timer uses the extracted values only once they are read back as SPEF,
+# for each corner.
+extract_to $reports/$top.spef
+read_corner_spefs $reports/$top.spef
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $reports/setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/hold.rpt

@@ -23,7 +23,7 @@ define run_openroad
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/$(1).log -exit flow/$(1).tcl
 endef
 
-.PHONY: synth scan floorplan pdn place stitch cts repair grt antenna route final gds flow-place flow-final
+.PHONY: synth scan floorplan pdn place stitch cts repair grt antenna route eco final gds flow-place flow-final
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_NETLIST)
@@ -37,6 +37,7 @@ repair: $(FLOW_BUILD)/repair/repair.odb
 grt: $(FLOW_BUILD)/grt/grt.odb
 antenna: $(FLOW_BUILD)/antenna/antenna.odb
 route: $(FLOW_BUILD)/route/route.odb
+eco: $(FLOW_BUILD)/eco/eco.odb
 final: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb
 gds: $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 flow-final: gds
@@ -77,7 +78,10 @@ $(FLOW_BUILD)/antenna/antenna.odb: $(FLOW_BUILD)/grt/grt.odb flow/antenna.tcl $(
 $(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/antenna/antenna.odb flow/route.tcl $(FLOW_SETTINGS)
 	$(call run_openroad,route)
 
-$(FLOW_BUILD)/final/$(DESIGN_TOP).odb: $(FLOW_BUILD)/route/route.odb flow/final.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/route/route.odb flow/eco.tcl flow/extract.tcl flow/extract_spef.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+	$(call run_openroad,eco)
+
+$(FLOW_BUILD)/final/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco/eco.odb flow/final.tcl flow/extract.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,final)
 
 $(FLOW_BUILD)/final/$(DESIGN_TOP).gds: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb flow/gds.sh

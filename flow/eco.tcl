@@ -1,0 +1,312 @@
+# Engineering change on the routed database
+# Routing 1 left setup at -1.51 ns at the slow corner, hold at -0.09 ns, a
+# macro pin at 1.37 ns of slew against 0.60 ns, eleven pins over their
+# capacitance limits and 34 nets over an antenna rule, all on extracted
+# parasitics. Every earlier repair ran on estimates, which put the worst
+# output load (u_list.delta_state[0]_reg/Q) at a fraction of its extracted
+# 357 fF. This stage repairs on the extracted parasitics of the detailed
+# routes and routes only the nets whose pins changed or moved.
+source flow/settings.tcl
+load_stage route
+read_constraints func 1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/eco
+file mkdir $reports
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set test_ports [get_ports {scan_en test_mode}]
+set shift_port [get_ports {scan_en}]
+
+source flow/extract.tcl
+
+rename_cells_apart_from_nets
+
+proc report_state {label} {
+  global reports
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/setup_$label.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/hold_$label.rpt
+  report_check_types -max_slew -max_capacitance -violators > $reports/electrical_$label.rpt
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "eco: %s: WNS %.3f ns, TNS %.3f ns, worst hold %.3f ns, %d slew and %d capacitance violators" \
+    $label $wns $tns $hold $slews $caps]
+}
+
+# Each signal net's pins, with their cells' masters, places and orientations
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $terms]
+  }
+  return $signatures
+}
+
+# Remove the wires of every net whose pins changed since the given signatures
+proc destroy_changed_wires {before} {
+  set block [ord::get_db_block]
+  set after [net_signatures]
+  set destroyed 0
+  set changed 0
+  dict for {name terms} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
+      continue
+    }
+    incr changed
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: $changed nets changed their pins; wires of $destroyed of them removed for routing"
+  return $after
+}
+
+# Nets whose wires this router release misreads
+# The detailed router, reading back a routed net, ends a path at a turn only
+# when the point after the turn has no wire extension; where it has one, it
+# joins the points before and after the turn into one diagonal segment and
+# stops with DRT-1010 ("Unsupported non-orthogonal wire"). The first trial
+# of this stage stopped so on 45 nets. The routed database as the router
+# wrote it has no such turn; after extraction, which orders each net's wires
+# again, 1,931 nets had one. Their wires are removed, and the router lays
+# them again.
+proc turn_extension_nets {} {
+  set point $odb::dbWireDecoder_POINT
+  set point_ext $odb::dbWireDecoder_POINT_EXT
+  set end $odb::dbWireDecoder_END_DECODE
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points {}
+    while {[set op [$decoder next]] != $end} {
+      if {$op <= 3} {
+        # PATH, JUNCTION, SHORT and VWIRE start a new path
+        set points {}
+      } elseif {$op == $point} {
+        lappend points [lrange [$decoder getPoint] 0 1]
+      } elseif {$op == $point_ext} {
+        set next [lrange [$decoder getPoint_ext] 0 1]
+        if {[llength $points] >= 2} {
+          lassign [lindex $points end-1] x0 y0
+          lassign [lindex $points end] x1 y1
+          lassign $next x2 y2
+          if {($x0 == $x1) != ($x1 == $x2)} {
+            lappend found $net
+            break
+          }
+        }
+        lappend points $next
+      }
+    }
+    rename $decoder ""
+  }
+  return $found
+}
+
+# Remove the wires that the router must lay again
+# Beside the nets that the edits changed (removed already), these are the
+# nets that the router would misread, and the nets of every cell within 2 um
+# of a new, resized or moved cell in its row or the rows next to it: in the
+# first trial the router stopped with DRT-1231 (a pin without an access
+# point) on a flip-flop beside a new cell whose net had kept its wires.
+proc prepare_reroute {cells_before} {
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set rows [dict create]
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] $inst
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || \
+        [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  set nets [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach other [dict get $rows $y] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  set neighbours 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr neighbours
+    }
+  }
+  set misread 0
+  foreach net [turn_extension_nets] {
+    odb::dbWire_destroy [$net getWire]
+    incr misread
+  }
+  puts "eco: [llength $changed] cells new, resized or moved; wires removed from $neighbours nets at them and $misread nets that the router would misread"
+}
+
+# Timing on the detailed routes before the change
+extract_elsewhere $build/route/route.odb $reports/before.spef
+report_state before
+puts "eco: [llength [turn_extension_nets]] nets with a turn into an extended point in the routed database"
+
+# Clock leaves with slow sink slews
+# On routing 1 one leaf net (clknet_3_5__leaf_u_list.clk_gated_copy12) ran
+# 450 um east of its sinks and back, and gave its seven sinks 0.21 ns of
+# slew at the slow corner and 0.165 ns at the typical one, against the
+# clock limit of 0.15 ns there. No other sink passed 0.154 ns at the slow
+# corner. A leaf buffer whose sinks see more than 0.17 ns at the slow
+# corner moves to the middle of its sinks, and its nets are routed again.
+proc move_slow_clock_leaves {limit} {
+  set moved {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[lsearch -exact $moved $inst] >= 0 || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    puts "eco: clock buffer [$inst getName] moves from [$inst getLocation] to $x $y ([get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns)"
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend moved $inst
+  }
+  puts "eco: [llength $moved] clock leaf buffers moved"
+  return $moved
+}
+
+# Repair
+# The fill comes out so that new and resized cells find room; the global
+# router follows the edits incrementally. Design repair runs with scan_en and
+# test_mode free, and hold repair with scan_en free, as in the repair stage.
+remove_fillers
+set before [net_signatures]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+set moved_clock_buffers [move_slow_clock_leaves 0.17]
+unset_case_analysis $test_ports
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_ports
+repair_timing -setup -setup_margin 0.05 -max_utilization 75 -repair_tns 100 -max_iterations 400
+unset_case_analysis $shift_port
+repair_timing -hold -hold_margin 0.05 -max_utilization 75
+set_case_analysis 0 $shift_port
+join_acs_region
+
+# Legalize only what changed
+# Cells that kept their master stay where they are; new and resized cells
+# find legal sites around them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] && \
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] && \
+      [lsearch -exact $moved_clock_buffers $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] others"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set after [destroy_changed_wires $before]
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
+
+puts "eco: [llength [turn_extension_nets]] nets with a turn into an extended point after the global route"
+write_db $build/eco/eco_placed.odb
+
+# Antenna diodes on the changed global routes and the kept detailed wires
+# Diodes only: a jumper changes a route without changing the net's pins, so
+# its wires would not be found for routing again.
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
+destroy_changed_wires $after
+
+# Route the changed nets, and repair antennas on the new routes
+for {set round 1} {1} {incr round} {
+  prepare_reroute $cells_before
+  detailed_route -droute_end_iter 20 -output_drc $reports/route_drc_$round.rpt -drc_report_iter_step 5 -verbose 1
+  set violations [check_antennas -report_file $reports/antennas_$round.rpt]
+  puts "eco: routing round $round leaves $violations antenna violations"
+  if {$violations == 0 || $round == 3} {
+    break
+  }
+  set signatures [net_signatures]
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
+  destroy_changed_wires $signatures
+}
+
+# Fill, supplies and legality
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+tee -quiet -variable legality {check_placement -verbose}
+if {[regexp {\[ERROR} $legality]} {
+  puts $legality
+  error "eco: check_placement finds illegal cells"
+}
+write_db $build/eco/eco.odb
+puts "eco: wrote $build/eco/eco.odb"
+
+set die [$block getDieArea]
+save_image -resolution [expr {[$die dx] / double($dbu) / 1600}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/eco.png
