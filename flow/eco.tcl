@@ -186,7 +186,27 @@ proc prepare_reroute {cells_before} {
     odb::dbWire_destroy [$net getWire]
     incr misread
   }
-  puts "eco: [llength $changed] cells new, resized or moved; wires removed from $neighbours nets at them and $misread nets that the router would misread"
+  # Nets with a non-default rule (the clock tree's) lose a segment when the
+  # router reads them back and writes them again: in the second trial the
+  # root nets clk_core and ring_clk lost the segment from their pin, whose
+  # two ends carry different wire extensions (0 and 200), and were left open.
+  # They are routed afresh.
+  set rule_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rule_nets
+    }
+  }
+  puts "eco: [llength $changed] cells new, resized or moved; wires removed from $neighbours nets at them, $misread nets that the router would misread and $rule_nets nets with a non-default rule"
+}
+
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
 }
 
 # Timing on the detailed routes before the change
@@ -237,10 +257,7 @@ proc move_slow_clock_leaves {limit} {
 # test_mode free, and hold repair with scan_en free, as in the repair stage.
 remove_fillers
 set before [net_signatures]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set cells_before [cell_snapshot]
 global_route -start_incremental
 set moved_clock_buffers [move_slow_clock_leaves 0.17]
 unset_case_analysis $test_ports
@@ -283,8 +300,12 @@ repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
 destroy_changed_wires $after
 
 # Route the changed nets, and repair antennas on the new routes
+# A later round routes again only around the diodes that its repair added:
+# in the second trial each round routed the nets at all changed cells again
+# (3,500 to 3,750 nets), and left 11, then 6, then 1 antenna violation.
+set cells_round $cells_before
 for {set round 1} {1} {incr round} {
-  prepare_reroute $cells_before
+  prepare_reroute $cells_round
   detailed_route -droute_end_iter 20 -output_drc $reports/route_drc_$round.rpt -drc_report_iter_step 5 -verbose 1
   set violations [check_antennas -report_file $reports/antennas_$round.rpt]
   puts "eco: routing round $round leaves $violations antenna violations"
@@ -292,6 +313,7 @@ for {set round 1} {1} {incr round} {
     break
   }
   set signatures [net_signatures]
+  set cells_round [cell_snapshot]
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
   destroy_changed_wires $signatures
 }
