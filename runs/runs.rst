@@ -219,3 +219,13 @@ report at placement. The records beside this file give the cause and fix.
      - clean (every deck)
      - cell_area_um2 1,137,080 (the command's figure)
      - 2026-12-24-signoff2.rst
+   * - routing 2: eco stage on routing 1, final database and GDS
+     - 31b5ab1
+     - GDS (flow commit 62510fa); sign-off command with --only on seven checks
+     - -1.330
+     - -32.1
+     - +0.063
+     - 0
+     - not run
+     - not reported
+     - 2026-12-25-eco.rst
