@@ -156,3 +156,17 @@ for -0.093 ns; no antenna net for 34; no clock sink over 150 ps for seven;
 LVS still passes. Electrical limits moved from the repaired nets to the net
 that gathered the antenna diodes. DRC, IR drop and the other checks did not
 run on routing 2, and the project's own scripts did not run on it either.
+
+The project's own scripts on routing 2
+--------------------------------------
+
+``make scan-shift clock-tree check-final`` at commit 931a22e, on the final
+database and netlist of routing 2 (nothing was rebuilt), each with its last
+line::
+
+   scan_shift: PASS 8 chains, 6074 scan flops, 8006 bits compared, 119 clock gates held off
+   clock_tree: PASS worst insertion 2.369 ns (clk_core slow func) against 2.7 ns, worst skew 0.632 ns (clk_core slow func), extracted parasitics; see build/clock_tree/clock_tree.csv
+   check_floorplan: all checks passed
+
+The four-state reset simulation reads the RTL, which routing 2 does not
+change, and was not run again.
