@@ -15,6 +15,7 @@
     "rtl/pbch_acs.sv",
     "rtl/pbch_viterbi.sv",
     "rtl/pbch_crc16.sv",
+    "rtl/pbch_delta_select.sv",
     "rtl/pbch_list.sv",
     "rtl/pbch_ring.sv",
     "rtl/pbch_cdc.sv",

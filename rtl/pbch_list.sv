@@ -79,7 +79,7 @@ module pbch_list (
 
   logic                    delta_valid;
   logic [5:0]              delta_step;
-  logic [5:0]              delta_state;
+  logic [4:1]              delta_bit;
   logic [4:0]              delta_value;
   logic                    compare_valid;
   logic [5:0]              compare_step;
@@ -311,13 +311,23 @@ module pbch_list (
 
   // Select the metric difference of the rank-0 state
   // The differences of a step arrive one cycle after its decisions, so the state is delayed to meet them.
+  // Each read word has its own delayed copy of the state, in a module of its own so that synthesis keeps
+  // the copies apart: one register driving all four selects ran across the die and missed setup by 1.3 ns.
+  for (genvar word = 1; word < 5; word++) begin : g_delta
+    pbch_delta_select u_select (
+      .clk(clk_gated),
+      .rst_n(rst_n),
+      .state(state[0]),
+      .word(read_word[word]),
+      .bit_out(delta_bit[word])
+    );
+  end
+
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
-      delta_state <= 6'd0;
       delta_value <= 5'd0;
     end else begin
-      delta_state <= state[0];
-      delta_value <= {1'b0, read_word[4][delta_state], read_word[3][delta_state], read_word[2][delta_state], read_word[1][delta_state]};
+      delta_value <= {1'b0, delta_bit};
     end
   end
 

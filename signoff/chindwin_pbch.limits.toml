@@ -105,3 +105,11 @@ max = 3.535
 [[goal]]
 figure = "macro_area_um2"
 min = 438806
+
+# Outline, fixed at RTL freeze. The frozen netlist's instance area, its
+# macros included, at the starting utilization of 47% gives a core of about
+# 2.96 mm2 and a die of 3.05 mm2; the die stays within 2% of that.
+[[goal]]
+figure = "die_area_um2"
+min = 2990000
+max = 3115000
