@@ -153,8 +153,15 @@ beat is rotated by the phase of the last subframe-start beat before it.
 - while ``rst_core_n`` or its internal release is asserted,
 - in every cycle of a dematch phase, from the cycle the dematcher asks for the soft
   buffers to the cycle after its last read,
-- when the skid buffer fills during an address stall, which holds an odd beat
-  whose word is still being written.
+- when the skid buffer fills during a stall of an odd beat, which waits while
+  its word is still being written, or while the soft buffer's port is taken by
+  the write of another word.
+
+An RE stream without gaps runs at one beat a cycle. An idle cycle inside a pair,
+or an ignored or subframe-start beat, can move the odd beats onto the write
+cycles of the words before them, and ``sym_ready`` then falls for up to two
+cycles. With an ignored or subframe-start beat between every pair, the stream
+runs at three beats in four cycles.
 
 The first soft-buffer read of a dematch phase happens in the first cycle in which
 ``sym_ready`` is low for it, or up to three cycles later while earlier beats drain.

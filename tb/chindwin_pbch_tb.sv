@@ -489,6 +489,15 @@ module chindwin_pbch_tb;
     offered_ready = (sym_ready === 1'b1);
   end
 
+  // Count the cycles in which an offered beat waits for sym_ready
+  bit stream_counting = 1'b0;
+  int stream_wait_cycles = 0;
+
+  always @(negedge clk_core) begin
+    if (stream_counting && sym_valid && sym_ready !== 1'b1)
+      stream_wait_cycles++;
+  end
+
   // Drop the beats still queued, after a core reset
   task automatic source_clear();
     beat_queue.delete();
@@ -1501,10 +1510,58 @@ module chindwin_pbch_tb;
     first_access(1'b1, 1'b1);
   endtask
 
+  // Stream bursts of RE pairs, each after one disturbance, and measure the rate
+  // The pairs cycle through the 32 words that no window uses, so no odd beat addresses a word still
+  // being written. The stream must then run at one beat a cycle, apart from a few cycles that the
+  // disturbance may cost, since the unit reads at most one word every second cycle.
+  task automatic check_stream_rate(input int bursts, input int pairs, input int allowed);
+    int index;
+    int kind;
+    int position;
+    int worst;
+    index = 960;
+    worst = 0;
+    beat_queue.push_back({1'b0, 16'h7000, 32'($urandom)});
+    source_drain(100);
+    for (int burst = 0; burst < bursts; burst++) begin
+      kind = $urandom_range(3);
+      position = $urandom_range(5);
+      for (int pair = 0; pair < pairs; pair++) begin
+        for (int half = 0; half < 2; half++) begin
+          // Insert the disturbance: idle cycles, an ignored beat or a subframe start
+          if (2 * pair + half == position) begin
+            case (kind)
+              0: beat_queue.push_back({1'b1, 32'h0, 16'($urandom_range(3, 1))});
+              1: beat_queue.push_back({1'b0, 2'b10 + 2'($urandom_range(1)), 14'($urandom), 32'($urandom)});
+              default: beat_queue.push_back({1'b0, 16'h4000, 16'h0, 16'($urandom)});
+            endcase
+          end
+          beat_queue.push_back({1'b0, 6'b0, 10'(index + half), 32'($urandom)});
+        end
+        index = (index == 1022) ? 960 : index + 2;
+      end
+      stream_wait_cycles = 0;
+      stream_counting = 1'b1;
+      source_drain(4 * pairs + 100);
+      stream_counting = 1'b0;
+      if (stream_wait_cycles > worst)
+        worst = stream_wait_cycles;
+      if (stream_wait_cycles > allowed)
+        fail($sformatf("stream rate: burst %0d of %0d RE pairs after disturbance %0d waited %0d cycles for sym_ready, more than %0d",
+                       burst, pairs, kind, stream_wait_cycles, allowed));
+    end
+    note($sformatf("stream rate: %0d bursts of %0d RE pairs, at most %0d cycles of wait each", bursts, pairs, worst));
+  endtask
+
   task automatic test_backpressure();
     // Leave the block idle after reset so that every clock gate closes
     note("check group: idle after reset");
     repeat (3000) @(negedge clk_core);
+    note("check group: RE stream rate");
+
+    // Allow four cycles of wait in each burst of 200 beats, a rate of 98%
+    // A disturbance moves the odd beats against the buffer writes, which can cost a stall or two.
+    check_stream_rate(16, 100, 4);
     source_gap_percent = 30;
     ready_percent = 40;
     beats_during_search = 1'b1;
