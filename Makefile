@@ -40,7 +40,14 @@ check-floorplan: build/flow/place/place.odb build/flow/stitch/stitch.odb
 	openroad -no_init -exit flow/check_floorplan.tcl
 
 # Continuous integration
-ci: model-test cases-check bench reset-check flow-place stitch early check-floorplan
+# Each step is timed, so that the log shows where the time goes.
+CI_STEPS := model-test cases-check bench reset-check flow-place stitch early check-floorplan
+ci:
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
+	done
 
 # Scan shift through every chain on the final netlist, every unit's gate off
 scan-shift: build/flow/final/chindwin_pbch.v
@@ -59,11 +66,70 @@ check-final: build/flow/final/chindwin_pbch.odb
 	CHECK_PLACED_DB=build/flow/final/chindwin_pbch.odb CHECK_CHAINS_DB=build/flow/final/chindwin_pbch.odb \
 	  openroad -no_init -exit flow/check_floorplan.tcl
 
-# Hand-off views: GDS, LEF, netlist, constraints, and Liberty and SPEF of each corner
-handoff: build/flow/final/chindwin_pbch.gds
-	for corner in slow typ fast; do \
-	  HANDOFF_CORNER=$$corner openroad -no_init -no_splash -exit flow/handoff.tcl || exit 1; \
-	done
+# Hand-off views of each revision
+# Each revision gets its GDS, LEF, netlist, pin order, SPEF of each corner,
+# SDC of each mode and Liberty of each mode and corner in
+# HANDOFF_BUILD/REVISION. The east revision's database, GDS and netlist come
+# from the ECO.
+HANDOFF_BUILD ?= build/handoff
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_settings.tcl flow/handoff_extract.tcl \
+  flow/handoff_sdc.tcl flow/handoff_views.tcl flow/pin_order.tcl $(FLOW_SETTINGS) flow/extract.tcl
+BASE_DB := $(FLOW_BUILD)/final/$(DESIGN_TOP).odb
+BASE_GDS := $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
+BASE_NETLIST := $(FLOW_BUILD)/final/$(DESIGN_TOP).v
+BASE_SDC := constraints/func.sdc constraints/shift.sdc
+EAST_DB ?= build/eco/chindwin_pbch_east.odb
+EAST_GDS ?= build/eco/chindwin_pbch_east.gds
+EAST_NETLIST ?= build/eco/chindwin_pbch_east.v
+EAST_SDC := constraints/func_east.sdc constraints/shift_east.sdc
+
+.PHONY: handoff-base handoff-east
+handoff: handoff-base handoff-east
+
+handoff-base: export HANDOFF_REVISION := chindwin_pbch
+handoff-base: export HANDOFF_DB := $(BASE_DB)
+handoff-base: export HANDOFF_GDS := $(BASE_GDS)
+handoff-base: export HANDOFF_NETLIST := $(BASE_NETLIST)
+handoff-base: HANDOFF_SDC := $(BASE_SDC)
+handoff-base: $(BASE_DB) $(BASE_GDS) $(BASE_NETLIST) $(BASE_SDC) constraints/common.tcl $(HANDOFF_SCRIPTS)
+	$(handoff_revision)
+
+handoff-east: export HANDOFF_REVISION := chindwin_pbch_east
+handoff-east: export HANDOFF_DB := $(EAST_DB)
+handoff-east: export HANDOFF_GDS := $(EAST_GDS)
+handoff-east: export HANDOFF_NETLIST := $(EAST_NETLIST)
+handoff-east: HANDOFF_SDC := $(EAST_SDC)
+handoff-east: $(EAST_DB) $(EAST_GDS) $(EAST_NETLIST) $(EAST_SDC) constraints/common.tcl $(HANDOFF_SCRIPTS)
+	$(handoff_revision)
+
+# Run one hand-off session, keeping its log
+handoff_session = echo "handoff: $$HANDOFF_REVISION $(1)"; start=$$SECONDS; \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(2) > $$HANDOFF_LOGS/$(1).log 2>&1 \
+  || { tail -n 5 $$HANDOFF_LOGS/$(1).log; echo "handoff: $(1) failed, see $$HANDOFF_LOGS/$(1).log"; exit 1; }; \
+  echo "handoff: $(1) took $$((SECONDS - start)) s"
+
+# Write the views of one revision
+# The Liberty is written last, from the SPEF of its corner, one corner a
+# session.
+define handoff_revision
+	@test -n "$(HANDOFF_BUILD)" || { echo "handoff: HANDOFF_BUILD is empty"; exit 1; }
+	@export HANDOFF_OUT=$(HANDOFF_BUILD)/$$HANDOFF_REVISION HANDOFF_LOGS=$(HANDOFF_BUILD)/logs/$$HANDOFF_REVISION; \
+	rm -rf $$HANDOFF_OUT $$HANDOFF_LOGS; \
+	mkdir -p $$HANDOFF_OUT $$HANDOFF_LOGS; \
+	$(call handoff_session,views,flow/handoff_views.tcl); \
+	$(call handoff_session,pin_order,flow/pin_order.tcl); \
+	$(call handoff_session,extract,flow/handoff_extract.tcl); \
+	for sdc in $(HANDOFF_SDC); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  export HANDOFF_MODE_SDC=$$sdc; \
+	  $(call handoff_session,sdc_$$mode,flow/handoff_sdc.tcl); \
+	  for corner in slow typ fast; do \
+	    export HANDOFF_CORNER=$$corner; \
+	    $(call handoff_session,liberty_$${mode}_$$corner,flow/handoff.tcl); \
+	  done; \
+	done; \
+	echo "handoff: wrote the views of $$HANDOFF_REVISION to $$HANDOFF_OUT"
+endef
 
 # Full sign-off from a clean checkout
 # The sign-off command and the project's own scripts run side by side. Every part

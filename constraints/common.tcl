@@ -20,8 +20,13 @@ set_timing_derate -late -net_delay 1.05
 
 # Drivers and loads
 set clock_ports [get_ports {clk_core ring_clk}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $clock_ports
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+# Leave the inputs undriven while a timing view is written, because
+# write_timing_model counts a port's driving cell into every arc and the top
+# adds its own driver again.
+if {![info exists ::writing_timing_view] || !$::writing_timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X $clock_ports
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+}
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
