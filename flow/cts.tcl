@@ -260,7 +260,7 @@ global_connect
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_ports
 join_acs_region
 detailed_placement

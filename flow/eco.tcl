@@ -201,6 +201,64 @@ proc prepare_reroute {cells_before} {
   puts "eco: [llength $changed] cells new, resized or moved; wires removed from $neighbours nets at them, $misread nets that the router would misread and $rule_nets nets with a non-default rule"
 }
 
+# Split nets that their diodes take over the fanout limit
+# On routing 2 the antenna repair put 11 diodes on one net of 8 loads
+# (net33199), which then carried 587 fF against 300 fF. The loads of such a
+# net, diodes included, are split by x, and the eastern half gets a buffer of
+# its own at their centre; only the new buffers move in the legalization.
+set antenna_splits 0
+proc split_diode_nets {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  set buffers {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+          incr diodes
+        }
+      }
+    }
+    if {[llength $loads] <= $limit || $diodes == 0} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 0}]] / [llength $moved] / double([$block getDbUnitsPerMicron])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / [llength $moved] / double([$block getDbUnitsPerMicron])}]
+    set pins [lmap load $moved {get_pins "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"}]
+    set name "antenna_split_[incr ::antenna_splits]"
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins -location [list $x $y] -buffer_name $name
+    lappend buffers [$block findInst $name]
+    puts "eco: [$net getName] had [llength $loads] loads with $diodes diodes; [llength $moved] moved behind $name"
+    incr split
+  }
+  if {$split} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    foreach inst $buffers {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "eco: $split nets split behind a buffer for their diodes"
+}
+
 proc cell_snapshot {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -297,6 +355,7 @@ write_db $build/eco/eco_placed.odb
 # Diodes only: a jumper changes a route without changing the net's pins, so
 # its wires would not be found for routing again.
 repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
+split_diode_nets 8
 destroy_changed_wires $after
 
 # Route the changed nets, and repair antennas on the new routes
@@ -315,6 +374,7 @@ for {set round 1} {1} {incr round} {
   set signatures [net_signatures]
   set cells_round [cell_snapshot]
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
+  split_diode_nets 8
   destroy_changed_wires $signatures
 }
 

@@ -22,7 +22,7 @@ proc rename_cells_apart_from_nets {} {
 }
 
 # Via resistance from the kit's technology LEF
-# The platform's RC script (sourced by load_stage) sets 2 ohm for Via1 to
+# The platform's RC script sets 2 ohm for Via1 to
 # Via4, a tenth of the 20 ohm that the kit's technology LEF gives each cut.
 # The extraction here takes the LEF's figures, cut layer by cut layer.
 proc kit_via_resistance {} {
@@ -73,7 +73,7 @@ proc read_corner_spefs {spef} {
   set nominal [read $file]
   close $file
   set base [file rootname $spef]
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
     set count [regsub {\n\*C_UNIT 1 PF\n} $nominal "\n*C_UNIT $scale PF\n" scaled]
     if {$count != 1} {
       error "extract: no '*C_UNIT 1 PF' line in $spef"
@@ -83,7 +83,7 @@ proc read_corner_spefs {spef} {
     close $file
     read_spef -corner $corner ${base}_$corner.spef
   }
-  puts "extract: read $spef with its capacitance times 1.12 for the slow corner and 0.88 for the fast one"
+  puts "extract: read $spef with its capacitance times 1.12 for the slow corner, 1.0 for the typical and 0.88 for the fast one"
 }
 
 # Extract in a session of its own and read the result

@@ -13,9 +13,25 @@ export FLOW_BUILD DESIGN_JSON DESIGN_TOP CORE_PERIOD_NS NUM_THREADS
 # Read the source list of the design
 DESIGN_SOURCES := $(addprefix $(dir $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null))
 
-FLOW_SETTINGS := flow/settings.tcl
-FLOW_CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 FLOW_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
+
+# Rebuild on content, not dates
+# Each source has a checksum file that is rewritten only when the checksum
+# changes, and the stages depend on those files. A fresh checkout with an
+# old build folder restored then restarts only where a source changed.
+STAMPS := $(FLOW_BUILD)/stamps
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+.PRECIOUS: $(STAMPS)/%.md5
+FORCE:
+
+FLOW_SETTINGS := $(call stamp,flow/settings.tcl flow/layer_rc.tcl)
+FLOW_CONSTRAINTS := $(call stamp,constraints/func.sdc constraints/shift.sdc constraints/common.tcl)
 
 # Run a stage script, keeping its log beside its database
 define run_openroad
@@ -44,47 +60,47 @@ flow-final: gds
 flow-place: place
 
 # ABC hangs where TMPDIR is long, so synthesis runs with /tmp.
-$(FLOW_NETLIST): flow/synth.tcl $(DESIGN_JSON) $(DESIGN_SOURCES)
+$(FLOW_NETLIST): $(call stamp,flow/synth.tcl) $(call stamp,$(DESIGN_JSON)) $(call stamp,$(DESIGN_SOURCES))
 	@mkdir -p $(FLOW_BUILD)/synth
 	STAGE_DIR=$(FLOW_BUILD)/synth TMPDIR=/tmp $(YOSYS) -l $(FLOW_BUILD)/synth/synth.log -c flow/synth.tcl
 
-$(FLOW_BUILD)/scan/scan.odb: $(FLOW_NETLIST) flow/scan.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/scan/scan.odb: $(FLOW_NETLIST) $(call stamp,flow/scan.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,scan)
 
-$(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/scan/scan.odb flow/floorplan.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/scan/scan.odb $(call stamp,flow/floorplan.tcl) $(FLOW_SETTINGS)
 	$(call run_openroad,floorplan)
 
-$(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/floorplan/floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/floorplan/floorplan.odb $(call stamp,flow/pdn.tcl) $(FLOW_SETTINGS)
 	$(call run_openroad,pdn)
 
-$(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/pdn/pdn.odb flow/place.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/pdn/pdn.odb $(call stamp,flow/place.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,place)
 
-$(FLOW_BUILD)/stitch/stitch.odb: $(FLOW_BUILD)/place/place.odb flow/stitch.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/stitch/stitch.odb: $(FLOW_BUILD)/place/place.odb $(call stamp,flow/stitch.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,stitch)
 
-$(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/stitch/stitch.odb flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/stitch/stitch.odb $(call stamp,flow/cts.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,cts)
 
-$(FLOW_BUILD)/repair/repair.odb: $(FLOW_BUILD)/cts/cts.odb flow/repair.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/repair/repair.odb: $(FLOW_BUILD)/cts/cts.odb $(call stamp,flow/repair.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,repair)
 
-$(FLOW_BUILD)/grt/grt.odb: $(FLOW_BUILD)/repair/repair.odb flow/grt.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/grt/grt.odb: $(FLOW_BUILD)/repair/repair.odb $(call stamp,flow/grt.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,grt)
 
-$(FLOW_BUILD)/antenna/antenna.odb: $(FLOW_BUILD)/grt/grt.odb flow/antenna.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/antenna/antenna.odb: $(FLOW_BUILD)/grt/grt.odb $(call stamp,flow/antenna.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,antenna)
 
-$(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/antenna/antenna.odb flow/route.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/antenna/antenna.odb $(call stamp,flow/route.tcl) $(FLOW_SETTINGS)
 	$(call run_openroad,route)
 
-$(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/route/route.odb flow/eco.tcl flow/extract.tcl flow/extract_spef.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/route/route.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(call stamp,flow/extract_spef.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,eco)
 
-$(FLOW_BUILD)/final/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco/eco.odb flow/final.tcl flow/extract.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/final/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco/eco.odb $(call stamp,flow/final.tcl) $(call stamp,flow/extract.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,final)
 
-$(FLOW_BUILD)/final/$(DESIGN_TOP).gds: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb flow/gds.sh
+$(FLOW_BUILD)/final/$(DESIGN_TOP).gds: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb $(call stamp,flow/gds.sh)
 	bash flow/gds.sh
 
 $(FLOW_BUILD)/final/$(DESIGN_TOP).v $(FLOW_BUILD)/final/$(DESIGN_TOP).def: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb

@@ -38,14 +38,14 @@ report_tns -min
 set test_ports [get_ports {scan_en test_mode}]
 set shift_port [get_ports {scan_en}]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_ports
 global_route -start_incremental
 join_acs_region
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -max_utilization 70 -repair_tns 100 -max_iterations 400
+repair_timing -setup -setup_margin 0.1 -max_utilization 70 -repair_tns 100 -max_iterations 400
 unset_case_analysis $shift_port
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 set_case_analysis 0 $shift_port

@@ -52,6 +52,115 @@ if {$problems} {
   error "place: $problems problems before placement"
 }
 
+# Place the read registers along the macros' pin edges
+# Each flip-flop that alone takes a macro output goes into the rows beside
+# the macro's pin edge, in the order of its pin, once global placement is
+# done; legalization then makes room. On routing 2 the placer had left a read
+# register of u_decision0 far enough from A_DOUT[19] to load it with 83 fF
+# against 64 fF. Held fixed at these places through global placement, the
+# read and write registers of all seven macros pulled the end-state ranking
+# of the Viterbi decoder apart, and placement ended at -1.684 ns against
+# +0.006 ns without them.
+proc is_flop {inst} {
+  return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+
+proc macro_registers {macro} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getBTermCount] != 0} {
+      continue
+    }
+    # Before stitching a scan flop's own output also feeds its scan input
+    set others {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $macro} {
+        lappend others [$other getInst]
+      }
+    }
+    set others [lsort -unique $others]
+    if {[llength $others] == 1 && [is_flop [lindex $others 0]]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend found [list $x [lindex $others 0] $y]
+    }
+  }
+  return [lsort -integer -index 0 $found]
+}
+
+proc place_macro_registers {macro} {
+  set block [ord::get_db_block]
+  set box [$macro getBBox]
+  set registers [macro_registers $macro]
+  if {![llength $registers]} {
+    return {}
+  }
+  set pin_y [lindex $registers 0 2]
+  set facing_down [expr {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])}]
+
+  # Take the rows nearest the pin edge that span the macro
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] > [$box xMin] || [$row_box xMax] < [$box xMax]} {
+      continue
+    }
+    if {$facing_down && [$row_box yMax] <= [$box yMin]} {
+      lappend rows [list [expr {[$box yMin] - [$row_box yMax]}] $row]
+    } elseif {!$facing_down && [$row_box yMin] >= [$box yMax]} {
+      lappend rows [list [expr {[$row_box yMin] - [$box yMax]}] $row]
+    }
+  }
+  set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+  set total 0
+  foreach entry $registers {
+    incr total [[[lindex $entry 1] getMaster] getWidth]
+  }
+  set row_count [expr {int(ceil($total / (0.8 * ([$box xMax] - [$box xMin]))))}]
+  if {[llength $rows] < $row_count} {
+    error "place: [llength $rows] rows beside [$macro getName] for its registers, $row_count needed"
+  }
+
+  # Deal the registers to the rows in pin order and pack each row
+  set site [[[lindex $rows 0] getSite] getWidth]
+  set placed {}
+  for {set index 0} {$index < $row_count} {incr index} {
+    set row [lindex $rows $index]
+    set row_box [$row getBBox]
+    set cells {}
+    for {set entry $index} {$entry < [llength $registers]} {incr entry $row_count} {
+      lappend cells [lindex $registers $entry]
+    }
+    set xs {}
+    set cursor [$row_box xMin]
+    foreach entry $cells {
+      lassign $entry x inst
+      set width [[$inst getMaster] getWidth]
+      set left [expr {max($cursor, [$row_box xMin] + (($x - $width / 2 - [$row_box xMin]) / $site) * $site)}]
+      lappend xs $left
+      set cursor [expr {$left + $width}]
+    }
+    set limit [$row_box xMax]
+    for {set entry [expr {[llength $cells] - 1}]} {$entry >= 0} {incr entry -1} {
+      set inst [lindex $cells $entry 1]
+      set width [[$inst getMaster] getWidth]
+      set left [expr {min([lindex $xs $entry], $limit - $width)}]
+      lset xs $entry $left
+      set limit $left
+    }
+    set orient [$row getOrient]
+    foreach entry $cells left $xs {
+      set inst [lindex $entry 1]
+      $inst setOrient $orient
+      $inst setLocation $left [$row_box yMin]
+      $inst setPlacementStatus PLACED
+      lappend placed $inst
+    }
+  }
+  puts [format "place: %d registers of %s in %d rows beside its pins" [llength $placed] [$macro getName] $row_count]
+  return $placed
+}
+
 # Hold the high-fanout nets during global placement
 # The resizer inside timing-driven placement stops with RSZ-2008 while it
 # rebuffers the synchronized reset net on this kit, so nets of more than 200
@@ -76,6 +185,9 @@ global_placement -timing_driven -routability_driven -density 0.60
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+foreach inst $memories {
+  place_macro_registers $inst
+}
 
 # Buffer the ports and repair slew, capacitance and fanout
 # The resizer leaves nets under case analysis alone, so scan_en and test_mode
@@ -85,7 +197,7 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_ports
 
 # Legalize

@@ -19,7 +19,7 @@ estimate_parasitics -placement
 # 2.61 ns when they were held.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_ports
 join_acs_region
 detailed_placement
@@ -31,7 +31,7 @@ estimate_parasitics -placement
 # -max_passes 100, and ended after 1,135 moves with -max_iterations 400. The hold
 # repair runs with scan_en free, so that the chains' short paths from
 # one flop to the next get their delay now; both modes are read at sign-off.
-repair_timing -setup -setup_margin 0.0 -max_utilization 70 -repair_tns 100 -max_iterations 400 -verbose
+repair_timing -setup -setup_margin 0.1 -max_utilization 70 -repair_tns 100 -max_iterations 400 -verbose
 join_acs_region
 detailed_placement
 estimate_parasitics -placement

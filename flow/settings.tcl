@@ -12,25 +12,32 @@ set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set macro_lefs [lmap name $macros {string cat $kit/sg13g2_sram/lef/$name.lef}]
 
-# Read Liberty for both corners
-# The SRAMs have no fast view at -40 C, so their -55 C view stands in.
+# Read Liberty for the three corners
+# Sign-off judges slew and capacitance at the typical corner too, where the
+# SRAM pins' limits are tighter, so repair sees all three. The SRAMs have no
+# fast view at -40 C, so their -55 C view stands in.
 proc read_corners {} {
   global kit macros
-  define_corners slow fast
+  define_corners slow typ fast
   read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner typ $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   foreach macro $macros {
     read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner typ $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
     read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
   }
 }
 
 # Load a stage's database with its timing views
+# The wire estimates come from flow/layer_rc.tcl, fitted to an extraction of
+# a routed run; the platform's figures give Metal2 six times the resistance
+# and vias a tenth of the resistance that extraction finds.
 proc load_stage {stage} {
-  global build platform
+  global build
   read_corners
   read_db $build/$stage/$stage.odb
-  source $platform/setRC.tcl
+  source flow/layer_rc.tcl
   puts "flow: loaded $build/$stage/$stage.odb"
 }
 

@@ -258,7 +258,7 @@ for {set chain 0} {$chain <= 7} {incr chain} {
 # Legalize the port buffers and repair the new nets
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 join_acs_region
 detailed_placement
 global_connect
