@@ -6,7 +6,7 @@ CONFIG := signoff/chindwin_pbch.toml
 NUM_THREADS ?= 4
 export NUM_THREADS
 
-.PHONY: all model-test cases cases-check bench reset-check scan-shift clock-tree power-sources handoff early check-floorplan check-final ci signoff clean
+.PHONY: all model-test cases cases-check bench reset-check scan-shift clock-tree scan-shift-east clock-tree-east power-sources handoff early check-floorplan check-final ci signoff clean
 
 all: flow-place
 
@@ -31,6 +31,10 @@ reset-check:
 
 # Physical flow stages
 include flow/flow.mk
+
+# East-pin revision, an ECO on the routed base
+include eco/eco.mk
+EAST_CONFIG := signoff/chindwin_pbch_east.toml
 
 # Constraints and floorplan held to their targets on the placed design
 early: build/flow/place/place.odb
@@ -78,9 +82,9 @@ BASE_DB := $(FLOW_BUILD)/final/$(DESIGN_TOP).odb
 BASE_GDS := $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 BASE_NETLIST := $(FLOW_BUILD)/final/$(DESIGN_TOP).v
 BASE_SDC := constraints/func.sdc constraints/shift.sdc
-EAST_DB ?= build/eco/chindwin_pbch_east.odb
-EAST_GDS ?= build/eco/chindwin_pbch_east.gds
-EAST_NETLIST ?= build/eco/chindwin_pbch_east.v
+EAST_DB ?= $(ECO_BUILD)/final/$(DESIGN_TOP).odb
+EAST_GDS ?= $(ECO_BUILD)/final/$(DESIGN_TOP).gds
+EAST_NETLIST ?= $(ECO_BUILD)/final/$(DESIGN_TOP).v
 EAST_SDC := constraints/func_east.sdc constraints/shift_east.sdc
 
 .PHONY: handoff-base handoff-east
@@ -131,20 +135,30 @@ define handoff_revision
 	echo "handoff: wrote the views of $$HANDOFF_REVISION to $$HANDOFF_OUT"
 endef
 
-# Full sign-off from a clean checkout
-# The sign-off command and the project's own scripts run side by side. Every part
-# runs even when another fails, and the target fails if any did. SIGNOFF_ARGS
-# takes --record to renew runs/signoff.csv, and -j to set the command's cores.
-SIGNOFF_SCRIPTS := reset-check scan-shift clock-tree check-final
-signoff: flow-final
+# Full sign-off of both revisions from a clean checkout
+# The sign-off command runs on each revision while the project's own scripts
+# run beside it. Every part runs even when another fails, and the target
+# fails if any did. SIGNOFF_ARGS takes --record to renew runs/signoff.csv,
+# and -j to set the command's cores for each revision.
+SIGNOFF_SCRIPTS := reset-check scan-shift clock-tree check-final scan-shift-east clock-tree-east east-ports east-check east-check-floorplan
+signoff: flow-final $(EAST_FINAL)/$(DESIGN_TOP).gds
 	@status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & command=$$!; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & base=$$!; \
+	signoff run $(EAST_CONFIG) $(SIGNOFF_ARGS) > build/signoff_east.log 2>&1 & east=$$!; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
-	wait $$command || { echo "signoff: the sign-off command failed"; status=1; }; \
-	cat build/signoff.log; \
+	wait $$base || { echo "signoff: the sign-off command failed on chindwin_pbch"; status=1; }; \
+	wait $$east || { echo "signoff: the sign-off command failed on chindwin_pbch_east"; status=1; }; \
+	cat build/signoff.log build/signoff_east.log; \
 	exit $$status
+
+# Own scripts on the east revision
+scan-shift-east: $(EAST_FINAL)/$(DESIGN_TOP).v
+	SCAN_OUT=build/scan_shift_east bash tests/scan_shift/run.sh $(EAST_FINAL)/$(DESIGN_TOP).v
+
+clock-tree-east: $(EAST_FINAL)/$(DESIGN_TOP).odb
+	CLOCK_TREE_OUT=build/clock_tree_east bash flow/clock_tree.sh $(EAST_FINAL)/$(DESIGN_TOP).odb
 
 clean:
 	rm -rf build/*

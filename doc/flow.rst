@@ -55,9 +55,23 @@ rerun a later stage alone.
      - ``build/flow/final/chindwin_pbch.odb``, ``.def``, ``.v`` and ``.gds``, reports with extracted parasitics
 
 ``flow/settings.tcl`` holds what the OpenROAD stages share: the kit's views,
-the slow and fast corners, and the procedures that find memories and units by
-name. Set ``NUM_THREADS`` (default 4) to change the thread count of every
-stage.
+the slow, typical and fast corners, and the procedures that find memories and
+units by name. The typical corner is loaded because sign-off judges slew and
+capacitance there, where the SRAM pins' limits are tightest. Set
+``NUM_THREADS`` (default 4) to change the thread count of every stage.
+
+Wires are estimated with ``flow/layer_rc.tcl``, the resistance and capacitance
+of each routing layer and via fitted to an extraction of a routed run by
+``flow/fit_layer_rc.py`` (``runs/2026-12-25-routing3.rst``). To fit them again
+to the current routed design, run::
+
+   python3 flow/fit_layer_rc.py build/flow/final/chindwin_pbch.def \
+     build/flow/final/chindwin_pbch.spef --source "routing N"
+
+Each stage depends on checksum files of its sources under
+``build/flow/stamps/``, which change only when a source's content changes, so
+a build folder kept from an earlier checkout restarts at the first stage whose
+script, constraints or inputs differ.
 
 Synthesis
 ---------
@@ -131,8 +145,10 @@ The placement stage first checks that every memory is fixed, lies inside the
 die and overlaps no other, and that ``check_setup`` finds no unconstrained
 endpoint or unclocked register. It then places the cells with timing- and
 routability-driven global placement at a target density of 0.60 (since
-placement 7, ``runs/2026-12-24-place7.rst``), buffers the ports, repairs slew, capacitance and fanout,
-legalizes, and repairs setup with ideal clocks. The setup repair covers every
+placement 7, ``runs/2026-12-24-place7.rst``), moves each flip-flop that alone
+takes a macro output into the rows beside that macro's pin edge, in pin order,
+buffers the ports, repairs slew, capacitance and fanout, legalizes, and repairs
+setup with ideal clocks. The setup repair covers every
 violating endpoint in at most 200 passes, which took about six minutes on
 placement run 4. Before each legalization, the cells that the repairs inserted
 inside the ACS region join its group, since the legalizer otherwise moves every
@@ -236,7 +252,8 @@ wires this router release misreads (a turn into a point with a wire
 extension, which it reads as a diagonal segment and stops with DRT-1010).
 The detailed router then lays those nets again, with antenna diodes added and
 the changed nets routed again in up to three rounds, and the rows are filled
-again. The stage writes ``eco_placed.odb`` before its detailed routing and
+again. After each antenna repair, a net that its diodes take over the fanout
+limit of 8 is split, the eastern half of its loads moving behind a new buffer. The stage writes ``eco_placed.odb`` before its detailed routing and
 ``eco.odb`` after it.
 
 The final stage renames the cells that share a net's name (the reset tree's

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 # which has no clock tree, makes the check fail.
 database=${1:-build/flow/final/chindwin_pbch.odb}
 limit=${2:-2.7}
-reports=build/clock_tree
+reports=${CLOCK_TREE_OUT:-build/clock_tree}
 export DESIGN_TOP=${DESIGN_TOP:-chindwin_pbch}
 export FLOW_BUILD=${FLOW_BUILD:-build/flow}
 export NUM_THREADS=${NUM_THREADS:-3}

@@ -21,7 +21,7 @@ if [ "${1:-}" = "--inject" ]; then
 fi
 netlist=${1:-${SCAN_NETLIST:-build/flow/final/chindwin_pbch.v}}
 chains=${2:-${SCAN_CHAINS:-build/flow/stitch/chains.rpt}}
-out=build/scan_shift${inject:+/inject_$inject}
+out=${SCAN_OUT:-build/scan_shift}${inject:+/inject_$inject}
 mkdir -p $out
 
 # Check tools and inputs
