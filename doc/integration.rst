@@ -2,41 +2,144 @@ Integration notes
 =================
 
 These notes tell you how to connect Chindwin-PBCH at chip level and how the
-protocol MCU runs a search. The port and register details are in the interface
-specification.
+protocol MCU runs a search. Two revisions ship. The base block
+(``chindwin_pbch``) takes the symbol stream on its south edge, from a
+demodulator to the south. The east-pin revision (``chindwin_pbch_east``), for
+the floorplan that puts the demodulator at the block's east end, takes it on
+the east edge. Both revisions are one cell, ``chindwin_pbch``, with the same
+function, clocks, resets and supplies; the east revision is an engineering
+change on the routed base that moves the stream pins and adds repeaters. The
+port and register details are in the interface specification.
 
-Connecting the block
---------------------
+Hand-off views
+--------------
 
-The block sits between the demodulator (south) and the protocol MCU (north). The
-symbol stream enters on the south edge in the western third, the result leaves on
-the north edge at the east end, and the control ring, its clock and reset and the
-scan controls enter on the west edge. ``clk_core`` and ``rst_core_n`` enter on the
-south edge in the channel east of the middle macro.
+``make handoff`` writes the views of both revisions into
+``build/handoff/chindwin_pbch/`` and ``build/handoff/chindwin_pbch_east/``.
 
-The supplies ``VDD`` and ``VSS`` are block pins on TopMetal1 stripes. Connect them
-from your TopMetal2 grid where its stripes cross the block's stripes. The block's
-own static drop is budgeted at part of the 3% limit, and the chip level owns the
-rest.
+.. list-table:: Views of each revision
+   :header-rows: 1
 
-Every input is timed against the budget of the specification: the symbol inputs
-arrive within 40% of the ``clk_core`` period, the result outputs are ready at 35%,
-and the ring ports use 40% of the ring period. Drive the inputs with a buffer of at
-least the strength of sg13g2_buf_2.
+   * - view
+     - file
+   * - layout
+     - ``REVISION.gds``
+   * - abstract, every used layer blocked up to TopMetal1
+     - ``REVISION.lef``
+   * - final netlist
+     - ``REVISION.v``
+   * - pin order (edge, order, offset, layer and box of every pin)
+     - ``REVISION_pins.csv``
+   * - parasitics at the slow, typical and fast corners
+     - ``REVISION_slow.spef``, ``_typ.spef``, ``_fast.spef``
+   * - constraints by mode
+     - ``REVISION_func.sdc`` and ``_shift.sdc`` (base), ``_func_east.sdc`` and
+       ``_shift_east.sdc`` (east)
+   * - timing models by mode and corner
+     - ``REVISION_MODE_slow.lib``, ``_typ.lib``, ``_fast.lib``
 
-Resets and the ring
--------------------
+Each timing model is written in a session that loads only its corner, from
+constraints without driving cells, so that your own drivers are counted once.
+
+Pins
+----
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - pins
+     - base
+     - east revision
+     - layer
+   * - ``sym_valid``, ``sym_iq[31:0]``, ``sym_side[15:0]``, ``sym_ready``
+     - south edge, x = 804.6 to 924.6 um, between ``u_softbuf1`` and
+       ``u_decision2``
+     - east edge, y = 12.2 to 73.9 um, at the height of the south macro row,
+       ``sym_valid`` northmost
+     - Metal4 (south), Metal3 (east)
+   * - ``res_valid``, ``res_data[47:0]``, ``res_ready``
+     - north edge, x = 2,893.8 to 3,254.0 um
+     - as the base
+     - Metal4
+   * - ``clk_core``, ``rst_core_n``
+     - south edge, x = 1,729.0 to 2,089.3 um, between ``u_decision2`` and
+       ``u_decision3``
+     - as the base
+     - Metal4
+   * - ``ring_*``, ``rst_ring_n``, ``ring_clk``, ``scan_*``, ``test_mode``
+     - west edge, y = 140.1 to 793.5 um
+     - as the base
+     - Metal3
+
+Buses keep their bit order along each edge. The exact order and offsets are in
+the pin order file of each revision. The die is 3,269.76 um by 933.66 um.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - entry
+     - insertion delay, slow corner
+   * - ``clk_core``
+     - 7.30 ns (137 MHz) in function, 40 ns in scan shift
+     - south edge, channel between ``u_decision2`` and ``u_decision3``
+     - see the run records; the limit is 2.7 ns
+   * - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk_core``
+     - west edge
+     - see the run records; the limit is 2.7 ns
 
 Hold ``rst_core_n`` and ``rst_ring_n`` low for at least 160 ns (4 ``ring_clk``
-periods). You can assert them together or alone at any time. After you release
-``rst_ring_n``, keep ``ring_in_valid`` low for at least 4 ``ring_clk`` cycles
-before the first packet. The station discards beats until it has seen an idle
-cycle, so a packet sent earlier is lost, not misread.
+periods). You can assert them together or alone at any time. Each is released
+through a synchronizer in its own domain. After you release ``rst_ring_n``,
+keep ``ring_in_valid`` low for at least 4 ``ring_clk`` cycles before the first
+packet. The station discards beats until it has seen an idle cycle, so a packet
+sent earlier is lost, not misread.
 
-Every packet is four beats on consecutive cycles, followed by at least one idle
-cycle. A station acts only on a complete packet. If a reset cuts a packet, the
-packet is discarded whole by this station and by the next, and you must send it
-again. Responses return on ``ring_out`` with the register value after the access.
+Port budgets
+------------
+
+Every port is timed against the budget of the specification, with the clock's
+latency at the port register counted. Drive the inputs with a buffer of at least
+the strength of sg13g2_buf_2; outputs are timed into 20 fF.
+
+.. list-table:: Budgets, share of the clock period taken outside the block
+   :header-rows: 1
+
+   * - ports
+     - base
+     - east revision
+   * - symbol inputs and ``sym_ready``
+     - 40% (2.92 ns)
+     - 50% (3.65 ns)
+   * - ``res_valid``, ``res_data``
+     - 35% (2.56 ns)
+     - 45% (3.29 ns)
+   * - ``res_ready``
+     - 40%
+     - 40%
+   * - ring ports
+     - 40% of the ring period
+     - 40% of the ring period
+
+The worst port paths of each revision, before and after the change, are in
+``runs/2026-12-25-east.rst`` with the run that gave them.
+
+Supplies
+--------
+
+The supplies ``VDD`` and ``VSS`` are block pins on vertical TopMetal1 stripes.
+TopMetal2 is left to your chip grid. The static drop analysis assumes that the
+chip grid's TopMetal2 stripes cross the block horizontally, 2.2 um wide, in
+``VDD`` and ``VSS`` pairs 4.4 um apart every 75.6 um from y = 13.6 um, and feed the
+block where each crosses a TopMetal1 stripe of its own net
+(``signoff/power_sources.toml``, written by ``flow/power_sources.tcl``). The
+block's own drop is then part of the 3% limit per rail, and the chip level owns
+the rest. A chip grid at another pitch needs that file written again.
 
 Running a search
 ----------------
@@ -47,6 +150,12 @@ Running a search
 2. Write CONFIG (mode, oldest slot, LLR shift) and CELL_ID, then write 1 to CTRL.
 3. Read one result per hypothesis from the result port. The last result of the
    search carries the last flag.
+
+Every packet on the ring is four beats on consecutive cycles, followed by at
+least one idle cycle. A station acts only on a complete packet. If a reset cuts
+a packet, the packet is discarded whole by this station and by the next, and you
+must send it again. Responses return on ``ring_out`` with the register value
+after the access.
 
 A START or configuration write is refused, and STATUS[1] is set, while the core is
 in reset or a start is pending. Check STATUS[1] after each write sequence and
@@ -69,3 +178,9 @@ that names the number of antenna ports, and the TTI bit that tells whether the
 payload belongs to the older or the newer TTI of the window. A result with the
 no-signal bit set means that the window gave no soft information under that
 hypothesis, and you should not use its payload.
+
+What is signed off
+------------------
+
+Neither revision is signed off yet. The README gives the state of every check
+with the run that measured it.

@@ -203,41 +203,70 @@ proc prepare_reroute {cells_before} {
 
 # Split nets that their diodes take over the fanout limit
 # On routing 2 the antenna repair put 11 diodes on one net of 8 loads
-# (net33199), which then carried 587 fF against 300 fF. The loads of such a
-# net, diodes included, are split by x, and the eastern half gets a buffer of
-# its own at their centre; only the new buffers move in the legalization.
+# (net33199), which then carried 587 fF against 300 fF. The eastern loads of
+# such a net, diodes included, move behind a buffer of their own beside their
+# middle load until the net is within the limit; only the new buffers move in
+# the legalization. Placed at the loads' centre, one buffer of the first trial
+# was legalized 312 um away.
 set antenna_splits 0
+proc net_loads {net} {
+  set loads {}
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      }
+    }
+  }
+  return [list [lsort -integer -index 0 $loads] $diodes]
+}
+
 proc split_diode_nets {limit} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set split 0
   set buffers {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set loads {}
-    set diodes 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set box [[$iterm getInst] getBBox]
-        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-          incr diodes
-        }
-      }
-    }
+    lassign [net_loads $net] loads diodes
     if {[llength $loads] <= $limit || $diodes == 0} {
       continue
     }
-    set loads [lsort -integer -index 0 $loads]
-    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-    set x [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 0}]] / [llength $moved] / double([$block getDbUnitsPerMicron])}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / [llength $moved] / double([$block getDbUnitsPerMicron])}]
-    set pins [lmap load $moved {get_pins "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"}]
-    set name "antenna_split_[incr ::antenna_splits]"
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins -location [list $x $y] -buffer_name $name
-    lappend buffers [$block findInst $name]
-    puts "eco: [$net getName] had [llength $loads] loads with $diodes diodes; [llength $moved] moved behind $name"
+    set before [llength $loads]
+
+    # Move the eastern loads behind a buffer until the net is within the limit
+    while {[llength $loads] > $limit} {
+      set chunk [expr {min($limit, [llength $loads] - $limit + 1)}]
+      set moved [lrange $loads end-[expr {$chunk - 1}] end]
+      set middle [lindex $moved [expr {[llength $moved] / 2}]]
+      set x [expr {[lindex $middle 0] / double($dbu)}]
+      set y [expr {[lindex $middle 1] / double($dbu)}]
+      set pins [lmap load $moved {get_pins "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins -location [list $x $y] \
+        -buffer_name "antenna_split_[incr ::antenna_splits]"
+
+      # Find the new buffer as the driver of the moved loads
+      set buffer "NULL"
+      set new_net [[lindex $moved 0 2] getNet]
+      if {$new_net ne $net} {
+        foreach iterm [$new_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+          }
+        }
+      }
+      if {$buffer eq "NULL"} {
+        error "eco: no new buffer drives the loads moved off [$net getName]"
+      }
+      lappend buffers $buffer
+      lassign [net_loads $net] loads diodes
+    }
+    puts "eco: [$net getName] had $before loads with its diodes, [llength $loads] after the split"
     incr split
   }
   if {$split} {
@@ -256,7 +285,7 @@ proc split_diode_nets {limit} {
       $inst setPlacementStatus PLACED
     }
   }
-  puts "eco: $split nets split behind a buffer for their diodes"
+  puts "eco: $split nets split behind [llength $buffers] buffers for their diodes"
 }
 
 proc cell_snapshot {} {
