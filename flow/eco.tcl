@@ -6,12 +6,17 @@
 # output load (u_list.delta_state[0]_reg/Q) at a fraction of its extracted
 # 357 fF. This stage repairs on the extracted parasitics of the detailed
 # routes and routes only the nets whose pins changed or moved.
+# A second round runs the same script on the first round's result
+# (ECO_FROM=eco ECO_STAGE=eco2): on routing 3 the first round's antenna
+# splits left a gate-enable net driven by a sg13g2_buf_1 at 2.46 ns of slew.
 source flow/settings.tcl
-load_stage route
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+load_stage $from
 read_constraints func 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set reports $build/eco
+set reports $build/$stage
 file mkdir $reports
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -229,6 +234,10 @@ proc split_diode_nets {limit} {
   set dbu [$block getDbUnitsPerMicron]
   set split 0
   set buffers {}
+
+  # Route the new nets globally, or the detailed router leaves them open
+  # Routing 3 at first had 11 such nets without a wire.
+  global_route -start_incremental
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
       continue
@@ -285,7 +294,36 @@ proc split_diode_nets {limit} {
       $inst setPlacementStatus PLACED
     }
   }
+  global_route -end_incremental -allow_congestion
   puts "eco: $split nets split behind [llength $buffers] buffers for their diodes"
+}
+
+# Signal nets of two or more pins without a wire
+proc open_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET}} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] >= 2 && [$net getWire] eq "NULL"} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Give open nets a global route
+# Touching a pin makes the incremental global router route the net again.
+proc route_open_nets {} {
+  set nets [open_nets]
+  global_route -start_incremental
+  foreach net $nets {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion
+  puts "eco: [llength $nets] open nets routed globally again"
 }
 
 proc cell_snapshot {} {
@@ -297,7 +335,7 @@ proc cell_snapshot {} {
 }
 
 # Timing on the detailed routes before the change
-extract_elsewhere $build/route/route.odb $reports/before.spef
+extract_elsewhere $build/$from/$from.odb $reports/before.spef
 report_state before
 puts "eco: [llength [turn_extension_nets]] nets with a turn into an extended point in the routed database"
 
@@ -378,7 +416,7 @@ set after [destroy_changed_wires $before]
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 puts "eco: [llength [turn_extension_nets]] nets with a turn into an extended point after the global route"
-write_db $build/eco/eco_placed.odb
+write_db $build/$stage/${stage}_placed.odb
 
 # Antenna diodes on the changed global routes and the kept detailed wires
 # Diodes only: a jumper changes a route without changing the net's pins, so
@@ -392,6 +430,7 @@ destroy_changed_wires $after
 # in the second trial each round routed the nets at all changed cells again
 # (3,500 to 3,750 nets), and left 11, then 6, then 1 antenna violation.
 set cells_round $cells_before
+route_open_nets
 for {set round 1} {1} {incr round} {
   prepare_reroute $cells_round
   detailed_route -droute_end_iter 20 -output_drc $reports/route_drc_$round.rpt -drc_report_iter_step 5 -verbose 1
@@ -407,6 +446,12 @@ for {set round 1} {1} {incr round} {
   destroy_changed_wires $signatures
 }
 
+# Fail on a net that the router left open
+set open [open_nets]
+if {[llength $open]} {
+  error "eco: [llength $open] nets without a wire, first [[lindex $open 0] getName]"
+}
+
 # Fill, supplies and legality
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -415,8 +460,8 @@ if {[regexp {\[ERROR} $legality]} {
   puts $legality
   error "eco: check_placement finds illegal cells"
 }
-write_db $build/eco/eco.odb
-puts "eco: wrote $build/eco/eco.odb"
+write_db $build/$stage/$stage.odb
+puts "eco: wrote $build/$stage/$stage.odb"
 
 set die [$block getDieArea]
 save_image -resolution [expr {[$die dx] / double($dbu) / 1600}] \

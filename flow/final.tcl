@@ -1,6 +1,6 @@
 # Final database, netlist and reports
 source flow/settings.tcl
-load_stage eco
+load_stage eco2
 read_constraints func 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -39,7 +39,7 @@ define run_openroad
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/$(1)/$(1).log -exit flow/$(1).tcl
 endef
 
-.PHONY: synth scan floorplan pdn place stitch cts repair grt antenna route eco final gds flow-place flow-final
+.PHONY: synth scan floorplan pdn place stitch cts repair grt antenna route eco eco2 final gds flow-place flow-final
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_NETLIST)
@@ -54,6 +54,7 @@ grt: $(FLOW_BUILD)/grt/grt.odb
 antenna: $(FLOW_BUILD)/antenna/antenna.odb
 route: $(FLOW_BUILD)/route/route.odb
 eco: $(FLOW_BUILD)/eco/eco.odb
+eco2: $(FLOW_BUILD)/eco2/eco2.odb
 final: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb
 gds: $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 flow-final: gds
@@ -97,7 +98,12 @@ $(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/antenna/antenna.odb $(call stamp,fl
 $(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/route/route.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(call stamp,flow/extract_spef.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,eco)
 
-$(FLOW_BUILD)/final/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco/eco.odb $(call stamp,flow/final.tcl) $(call stamp,flow/extract.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+# The second round repairs what the first round's own changes left
+$(FLOW_BUILD)/eco2/eco2.odb: $(FLOW_BUILD)/eco/eco.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(call stamp,flow/extract_spef.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+	@mkdir -p $(FLOW_BUILD)/eco2
+	ECO_FROM=eco ECO_STAGE=eco2 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/eco2/eco2.log -exit flow/eco.tcl
+
+$(FLOW_BUILD)/final/$(DESIGN_TOP).odb: $(FLOW_BUILD)/eco2/eco2.odb $(call stamp,flow/final.tcl) $(call stamp,flow/extract.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,final)
 
 $(FLOW_BUILD)/final/$(DESIGN_TOP).gds: $(FLOW_BUILD)/final/$(DESIGN_TOP).odb $(call stamp,flow/gds.sh)

@@ -229,3 +229,33 @@ report at placement. The records beside this file give the cause and fix.
      - not run
      - not reported
      - 2026-12-25-eco.rst
+   * - routing 3 trial: macro registers fixed through global placement
+     - 2e698b3
+     - repair, stopped
+     - -1.81
+     - -56.7
+     - +0.05
+     - not kept
+     - not run
+     - not reported
+     - 2026-12-25-routing3.rst
+   * - routing 3: placement to detailed route, fitted layer RC, typical corner
+     - 2e698b3
+     - detailed route (extracted in the eco stage)
+     - +0.065
+     - 0
+     - -0.049
+     - 0 (global route)
+     - 0 router violations
+     - not reported
+     - 2026-12-25-routing3.rst
+   * - routing 3, first eco round
+     - 2e698b3
+     - GDS (flow commit 566d57f); sign-off command with --only, stopped after 9 minutes
+     - -0.366
+     - -1.389
+     - +0.021 (flow)
+     - 0
+     - not run
+     - not reported
+     - 2026-12-25-routing3.rst
