@@ -50,6 +50,9 @@ rerun a later stage alone.
    * - ``make eco``
      - ``flow/eco.tcl``, ``flow/extract.tcl``
      - design, setup and hold repair on extracted parasitics of the detailed routes, incremental routing
+   * - ``make eco2``
+     - ``flow/eco.tcl``, a second round on the first round's result
+     - ``build/flow/eco2/eco2.odb``
    * - ``make final`` and ``make gds`` (or ``make flow-final``)
      - ``flow/final.tcl``, ``flow/gds.sh``
      - ``build/flow/final/chindwin_pbch.odb``, ``.def``, ``.v`` and ``.gds``, reports with extracted parasitics
@@ -253,8 +256,13 @@ extension, which it reads as a diagonal segment and stops with DRT-1010).
 The detailed router then lays those nets again, with antenna diodes added and
 the changed nets routed again in up to three rounds, and the rows are filled
 again. After each antenna repair, a net that its diodes take over the fanout
-limit of 8 is split, the eastern half of its loads moving behind a new buffer. The stage writes ``eco_placed.odb`` before its detailed routing and
-``eco.odb`` after it.
+limit of 8 is split, its eastern loads moving behind new buffers until it is
+within the limit, and the new nets are routed globally at once. The stage writes ``eco_placed.odb`` before its detailed routing and
+``eco.odb`` after it, and stops if any net is left without a wire.
+
+A second round (``make eco2``) runs the same script on the first round's
+result, with ``ECO_FROM=eco`` and ``ECO_STAGE=eco2``, and repairs what the first
+round's own buffers and diodes left. The final stage reads ``eco2.odb``.
 
 The final stage renames the cells that share a net's name (the reset tree's
 buffers), since a Verilog netlist cannot hold both, and writes the database, DEF

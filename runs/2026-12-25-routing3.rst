@@ -211,3 +211,61 @@ route around the split), every routing round first routes any open net globally
 again, and the stage fails on a net left without a wire. A second eco round
 (``make eco2``, the same script on the first round's result) repairs what the
 first round's own changes left.
+
+Second eco round
+----------------
+
+The second round (``make eco2``, flow commit 5d78e56) read the first round's
+result at WNS -0.464 ns, TNS -4.965 ns, hold +0.021 ns and 9 capacitance
+violators, and its repairs reached +0.056 ns of setup and +0.050 ns of hold on
+their estimate (2 cells resized and 1 buffer for design rules, 4 resized for
+setup, 7 hold buffers). Its three routing rounds left 5, 3 and 1 antenna
+violations and split four more nets. It then stopped on its own check::
+
+   eco: 11 open nets routed globally again
+   eco: routing round 3 leaves 1 antenna violations
+   Error: eco.tcl, 453 eco: 11 nets without a wire, first net34295
+
+Touching one pin of each open net inside an incremental global route did not
+give those nets a guide, so the detailed router left them open again. The nets
+that this round's own splits made were routed. The flow's final database is
+therefore still that of the first round, with the 11 open nets, and the
+routing 3 figures in the README are that database's.
+
+Not run on routing 3: DRC, LVS, IR drop, gate simulation, the clock-tree
+figures and the floorplan checks on the final database (the scan shift
+simulation passed on the first round's netlist: 8 chains, 6,092 flops). The next
+step is a global route of the open nets that gives them guides (a full
+``global_route`` on the routed database, or guides written by the stage as the
+east ECO writes its own), then the eco round again.
+
+Figures
+-------
+
+.. list-table:: Routing 2 against routing 3, sign-off command, slow corner
+   :header-rows: 1
+
+   * - figure
+     - routing 2
+     - routing 3, first eco round
+   * - setup WNS
+     - -1.330 ns, 98 endpoints
+     - -0.366 ns, 10 endpoints
+   * - setup TNS
+     - -32.1 ns
+     - -1.389 ns
+   * - hold
+     - +0.063 ns
+     - met (flow: +0.021 ns)
+   * - pins over slew limits (all corners)
+     - 23 at slow, A_REN at typical and fast
+     - 0
+   * - pins over capacitance limits, slow corner
+     - 7
+     - 9
+   * - nets without parasitics
+     - 0
+     - 11
+   * - hold buffers in the netlist
+     - 1,066
+     - 776

@@ -259,3 +259,13 @@ report at placement. The records beside this file give the cause and fix.
      - not run
      - not reported
      - 2026-12-25-routing3.rst
+   * - routing 3, second eco round
+     - 2e698b3
+     - eco2 stopped on its own check: 11 nets still without a wire (flow commit 5d78e56)
+     - +0.056 (estimate)
+     - -19.0 (estimate, start TNS)
+     - +0.050 (estimate)
+     - not reported
+     - 1 antenna violation after 3 rounds
+     - not reported
+     - 2026-12-25-routing3.rst
