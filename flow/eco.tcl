@@ -279,16 +279,32 @@ proc split_diode_nets {limit} {
     incr split
   }
   if {$split} {
+    # Drivers that the moved loads and the diodes left over a limit are
+    # repaired before legalization: the changed nets are estimated from the
+    # placement, the others keep their extracted parasitics.
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    unset_case_analysis $::test_ports
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 $::test_ports
     set locked {}
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0 && \
+          [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
     }
-    foreach inst $buffers {
-      $inst setPlacementStatus PLACED
+    set free 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        incr free
+      }
     }
+    puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added by repair after the split, $free cells free to legalize"
     detailed_placement
     foreach inst $locked {
       $inst setPlacementStatus PLACED
@@ -335,9 +351,25 @@ proc cell_snapshot {} {
 }
 
 # Timing on the detailed routes before the change
+# The placement estimate is set up first and the extraction read over it:
+# each net keeps its extracted parasitics until an edit changes its pins,
+# and is then estimated again from the placement. Without the estimate, a
+# net that the repair made had pin capacitance only: in the first round on
+# routing 3 repair_design gave a gate-enable net of 0.39 pF, spread over
+# 730 um, a sg13g2_buf_1 (fanout34214, 2.46 ns of slew at the slow corner).
+estimate_parasitics -placement
 extract_elsewhere $build/$from/$from.odb $reports/before.spef
 report_state before
 puts "eco: [llength [turn_extension_nets]] nets with a turn into an extended point in the routed database"
+
+# A second round changes nothing where the first left no miss
+if {$from ne "route" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && \
+    [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 && \
+    [llength [open_nets]] == 0 && [check_antennas] == 0} {
+  write_db $build/$stage/$stage.odb
+  puts "eco: $from left no setup, hold, slew, capacitance, antenna or open-net miss; $stage.odb is its database unchanged"
+  exit
+}
 
 # Clock leaves with slow sink slews
 # On routing 1 one leaf net (clknet_3_5__leaf_u_list.clk_gated_copy12) ran
