@@ -243,7 +243,11 @@ cut layer's resistance from the kit's technology LEF (20 ohm for Via1 to
 Via4, where the platform's RC script sets 2), extracts with the platform's
 rules, and reads the result at the slow corner with 12% more capacitance and
 at the fast corner with 12% less, which are the RC corners of the sign-off
-timing. With the fill removed and the global router following the edits, the
+timing. Before the repair, the extraction is read again over a placement estimate,
+so that a net keeps its extracted parasitics until an edit changes its pins
+and is then estimated again; without it, the first eco round of routing 3 saw the nets that its own
+repair made with pin capacitance only, and drove a 0.39 pF gate-enable net
+with a sg13g2_buf_1. With the fill removed and the global router following the edits, the
 stage moves a clock leaf buffer whose sinks see more than 0.17 ns of slew at
 the slow corner to the middle of its sinks, repairs design rules with 10% of
 slew and capacitance margin, setup with 0.05 ns and hold with 0.05 ns of
@@ -262,7 +266,9 @@ within the limit, and the new nets are routed globally at once. The stage writes
 
 A second round (``make eco2``) runs the same script on the first round's
 result, with ``ECO_FROM=eco`` and ``ECO_STAGE=eco2``, and repairs what the first
-round's own buffers and diodes left. The final stage reads ``eco2.odb``.
+round's own buffers and diodes left. Where the first round left no setup,
+hold, slew, capacitance, antenna or open-net miss, it writes that database
+unchanged. The final stage reads ``eco2.odb``.
 
 The final stage renames the cells that share a net's name (the reset tree's
 buffers), since a Verilog netlist cannot hold both, and writes the database, DEF

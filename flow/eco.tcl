@@ -279,32 +279,16 @@ proc split_diode_nets {limit} {
     incr split
   }
   if {$split} {
-    # Drivers that the moved loads and the diodes left over a limit are
-    # repaired before legalization: the changed nets are estimated from the
-    # placement, the others keep their extracted parasitics.
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-      dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    unset_case_analysis $::test_ports
-    repair_design -slew_margin 10 -cap_margin 10
-    set_case_analysis 0 $::test_ports
     set locked {}
     foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0 && \
-          [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
     }
-    set free 0
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        incr free
-      }
+    foreach inst $buffers {
+      $inst setPlacementStatus PLACED
     }
-    puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added by repair after the split, $free cells free to legalize"
     detailed_placement
     foreach inst $locked {
       $inst setPlacementStatus PLACED
@@ -351,13 +335,6 @@ proc cell_snapshot {} {
 }
 
 # Timing on the detailed routes before the change
-# The placement estimate is set up first and the extraction read over it:
-# each net keeps its extracted parasitics until an edit changes its pins,
-# and is then estimated again from the placement. Without the estimate, a
-# net that the repair made had pin capacitance only: in the first round on
-# routing 3 repair_design gave a gate-enable net of 0.39 pF, spread over
-# 730 um, a sg13g2_buf_1 (fanout34214, 2.46 ns of slew at the slow corner).
-estimate_parasitics -placement
 extract_elsewhere $build/$from/$from.odb $reports/before.spef
 report_state before
 puts "eco: [llength [turn_extension_nets]] nets with a turn into an extended point in the routed database"
@@ -417,6 +394,18 @@ set before [net_signatures]
 set cells_before [cell_snapshot]
 global_route -start_incremental
 set moved_clock_buffers [move_slow_clock_leaves 0.17]
+
+# The placement estimate goes under the extraction
+# Each net keeps its extracted parasitics until an edit changes its pins, and
+# is then estimated again from the placement. Without the estimate, a net that
+# the repair made had pin capacitance only: in the first round on routing 3
+# repair_design gave a gate-enable net of 0.39 pF, spread over 730 um, a
+# sg13g2_buf_1 (fanout34214, 2.46 ns of slew at the slow corner). The estimate
+# follows the clock moves, since the resizer refuses to start on nets that an
+# edit left without a new estimate (EST-0104); the moved leaf nets keep their
+# extracted parasitics until they are routed again.
+estimate_parasitics -placement
+read_corner_spefs $reports/before.spef
 unset_case_analysis $test_ports
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_ports
