@@ -385,6 +385,61 @@ proc move_slow_clock_leaves {limit} {
   return $moved
 }
 
+# Drivers that repair_design leaves over their capacitance limit
+# On routing 3 repair_design reported these and changed nothing, in both eco
+# rounds: eight sg13g2_buf_1 repeaters on the write data of the decision
+# memories (place29440 and others) drove 0.30 to 0.35 pF of extracted wire
+# against their limit of 0.30 pF. Each driver still over its limit is
+# replaced by the next size of its function, up to three times. The first
+# round's own buffering removes most violators; this runs in the rounds that
+# start from an eco result.
+proc upsize_overloaded_drivers {} {
+  set resized 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set expected [sta::max_capacitance_violation_count]
+    if {$expected == 0} {
+      break
+    }
+    tee -quiet -variable report {report_check_types -max_capacitance -violators}
+    set pins {}
+    foreach line [split $report "\n"] {
+      if {[regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst pin]} {
+        lappend pins [list $inst $pin]
+      }
+    }
+    if {[llength $pins] != $expected} {
+      error "eco: read [llength $pins] capacitance violators from report_check_types, where OpenSTA counts $expected"
+    }
+    foreach entry $pins {
+      lassign $entry name pin
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no cell $name for a capacitance violator"
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> function size]} {
+        puts "eco: $name ($master) over its capacitance limit has no larger size"
+        continue
+      }
+      set bigger ""
+      foreach candidate {2 4 8 16} {
+        if {$candidate > $size && [llength [get_lib_cells -quiet */${function}_$candidate]]} {
+          set bigger ${function}_$candidate
+          break
+        }
+      }
+      if {$bigger eq ""} {
+        puts "eco: $name ($master) over its capacitance limit has no larger size"
+        continue
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$bigger] 0]
+      puts "eco: $name/$pin over its capacitance limit: $master replaced by $bigger"
+      incr resized
+    }
+  }
+  puts "eco: [sta::max_capacitance_violation_count] capacitance violators left after $resized upsizings"
+}
+
 # Repair
 # The fill comes out so that new and resized cells find room; the global
 # router follows the edits incrementally. Design repair runs with scan_en and
@@ -409,6 +464,9 @@ read_corner_spefs $reports/before.spef
 unset_case_analysis $test_ports
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_ports
+if {$from ne "route"} {
+  upsize_overloaded_drivers
+}
 repair_timing -setup -setup_margin 0.05 -max_utilization 75 -repair_tns 100 -max_iterations 400
 unset_case_analysis $shift_port
 repair_timing -hold -hold_margin 0.05 -max_utilization 75
