@@ -266,7 +266,10 @@ within the limit, and the new nets are routed globally at once. The stage writes
 
 A second round (``make eco2``) runs the same script on the first round's
 result, with ``ECO_FROM=eco`` and ``ECO_STAGE=eco2``, and repairs what the first
-round's own buffers and diodes left. Where the first round left no setup,
+round's own buffers and diodes left; after its design repair it replaces each
+driver still over its capacitance limit by the next size of its function
+(repair_design reported eight sg13g2_buf_1 repeaters on the decision memories'
+write data at up to 0.35 pF against 0.30 pF and changed nothing). Where the first round left no setup,
 hold, slew, capacitance, antenna or open-net miss, it writes that database
 unchanged. The final stage reads ``eco2.odb``.
 

@@ -414,10 +414,20 @@ foreach name $stream_ports {
 }
 puts "east: [llength $new_cells] repeaters ($repeater) inserted on [llength $stream_ports] stream nets"
 
-# Clear fill from the repeaters' sites
-# Fill cells come out only where a repeater overlaps them; new fill goes into
-# the gaps after routing.
-set new_boxes [lmap name $new_cells {[$block findInst $name] getBBox}]
+# Clear fill around the repeaters' sites
+# Fill cells come out where a repeater overlaps them and within 20 um of it in
+# its row and the rows next to it, so that a repeater whose planned site holds
+# a logic cell finds a free site nearby; new fill goes into the gaps after
+# routing. On routing 3, with fill cleared only under the repeaters,
+# east_channel_sym_side_9 found no site (DPL-0036).
+set margin [expr {20 * $dbu}]
+set new_boxes {}
+foreach name $new_cells {
+  set box [[$block findInst $name] getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  lappend new_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $height}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $height}]]
+}
 set cleared 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
@@ -425,8 +435,8 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   foreach new_box $new_boxes {
-    if {[$box xMin] < [$new_box xMax] && [$box xMax] > [$new_box xMin] && \
-        [$box yMin] < [$new_box yMax] && [$box yMax] > [$new_box yMin]} {
+    lassign $new_box x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
       odb::dbInst_destroy $inst
       incr cleared
       break
