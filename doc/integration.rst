@@ -87,11 +87,11 @@ Clocks and resets
    * - ``clk_core``
      - 7.30 ns (137 MHz) in function, 40 ns in scan shift
      - south edge, channel between ``u_decision2`` and ``u_decision3``
-     - see the run records; the limit is 2.7 ns
+     - 1.992 ns (base), 1.979 ns (east); limit 2.7 ns
    * - ``ring_clk``
      - 40 ns (25 MHz), asynchronous to ``clk_core``
      - west edge
-     - see the run records; the limit is 2.7 ns
+     - 0.915 ns (both revisions); limit 2.7 ns
 
 Hold ``rst_core_n`` and ``rst_ring_n`` low for at least 160 ns (4 ``ring_clk``
 periods). You can assert them together or alone at any time. Each is released
@@ -126,8 +126,100 @@ the strength of sg13g2_buf_2; outputs are timed into 20 fF.
      - 40% of the ring period
      - 40% of the ring period
 
-The worst port paths of each revision, before and after the change, are in
-``runs/2026-12-25-east.rst`` with the run that gave them.
+The insertion delays are from ``make clock-tree`` and ``make clock-tree-east``
+on the final databases of routing 3 (flow commit 9f46e8e, extracted
+parasitics, ``runs/2026-12-25-closure.rst``).
+
+The table gives the worst slack of each port group against its budget, from
+``eco/port_paths.tcl`` on the flow's extraction of routing 3 after its second
+eco round (base, mode ``func``) and of the east ECO on it (mode ``func_east``);
+``runs/2026-12-25-east-routing3.rst`` has the base database at the east
+budgets before the ECO as well. The sign-off command's slack check passed on
+both revisions in every mode at every corner (``runs/2026-12-25-closure.rst``).
+
+.. list-table:: Worst port slack in ns, routing 3
+   :header-rows: 1
+
+   * - ports
+     - check
+     - base, slow
+     - base, fast
+     - east, slow
+     - east, fast
+   * - symbol inputs
+     - setup
+     - 2.558
+     - 3.536
+     - 0.682
+     - 2.267
+   * - symbol inputs
+     - hold
+     - 0.290
+     - 0.053
+     - 1.145
+     - 0.426
+   * - ``sym_ready``
+     - setup
+     - 3.337
+     - 3.848
+     - 1.656
+     - 2.666
+   * - ``sym_ready``
+     - hold
+     - 0.657
+     - 0.223
+     - 1.489
+     - 0.624
+   * - ``res_valid``, ``res_data``
+     - setup
+     - 2.784
+     - 3.865
+     - 2.069
+     - 3.149
+   * - ``res_valid``, ``res_data``
+     - hold
+     - 0.557
+     - 0.231
+     - 0.544
+     - 0.219
+   * - ``res_ready``
+     - setup
+     - 0.672
+     - 3.108
+     - 0.659
+     - 3.096
+   * - ``res_ready``
+     - hold
+     - 1.254
+     - 0.336
+     - 1.269
+     - 0.350
+   * - ring inputs
+     - setup / hold
+     - 22.509 / 0.705
+     - 23.268 / 0.254
+     - 22.509 / 0.705
+     - 23.268 / 0.254
+   * - ring outputs
+     - setup / hold
+     - 23.081 / 0.469
+     - 23.510 / 0.155
+     - 23.081 / 0.469
+     - 23.510 / 0.155
+   * - scan and test inputs
+     - setup / hold
+     - 2.601 / 0.490
+     - 3.529 / 0.114
+     - 2.601 / 0.490
+     - 3.529 / 0.114
+   * - scan outputs
+     - setup / hold
+     - 2.858 / 0.477
+     - 3.680 / 0.154
+     - 2.857 / 0.477
+     - 3.679 / 0.154
+
+The earlier run of the ECO on routing 2 is ``runs/2026-12-25-east.rst``.
 
 Supplies
 --------
@@ -182,5 +274,11 @@ hypothesis, and you should not use its payload.
 What is signed off
 ------------------
 
-Neither revision is signed off yet. The README gives the state of every check
-with the run that measured it.
+Both revisions passed whole runs of the sign-off command (SIGNOFF PASS) on
+routing 3 after its second eco round, flow commit 9f46e8e, with the project's
+own scripts passing: scan shift through all eight chains, the four-state reset
+simulation, the clock-tree figures and the floorplan, chain and frozen checks
+(``runs/2026-12-25-closure.rst``). Those runs did not start from a clean
+checkout, and ``signoff run --release`` has not run, so no release is declared
+yet. The hand-off views above were built from the same databases. The README
+gives the state of every check with the run that measured it.

@@ -269,3 +269,33 @@ report at placement. The records beside this file give the cause and fix.
      - 1 antenna violation after 3 rounds
      - not reported
      - 2026-12-25-routing3.rst
+   * - routing 3, eco trial: estimate set up before the clock moves
+     - 2e698b3
+     - stopped in the first eco round's repair (EST-0104, flow commit adebda7)
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not reported
+     - 2026-12-25-closure.rst
+   * - routing 3, both eco rounds again from the detailed routes (closure run)
+     - 2e698b3
+     - GDS (flow commit 9f46e8e); whole sign-off run, SIGNOFF PASS
+     - +0.153
+     - 0
+     - +0.054
+     - 0
+     - clean
+     - 1,147,006 (the command's cell_area_um2)
+     - 2026-12-25-closure.rst
+   * - east-pin ECO on the closure run's database
+     - 2e698b3
+     - GDS (ECO commit 500a38d); whole sign-off run, SIGNOFF PASS
+     - +0.167
+     - 0
+     - +0.065
+     - 0
+     - clean
+     - 1,149,290 (the command's cell_area_um2)
+     - 2026-12-25-east-routing3.rst
