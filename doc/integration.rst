@@ -279,6 +279,6 @@ routing 3 after its second eco round, flow commit 9f46e8e, with the project's
 own scripts passing: scan shift through all eight chains, the four-state reset
 simulation, the clock-tree figures and the floorplan, chain and frozen checks
 (``runs/2026-12-25-closure.rst``). Those runs did not start from a clean
-checkout, and ``signoff run --release`` has not run, so no release is declared
-yet. The hand-off views above were built from the same databases. The README
+checkout, so no release is declared yet, although ``signoff run --release``
+passed on both revisions from the same databases. The hand-off views above were built from the same databases. The README
 gives the state of every check with the run that measured it.

@@ -235,6 +235,21 @@ The project's own scripts, run beside the command on the same databases:
      - 
      - PASS, 7 macros in place, grid unchanged
 
+Release bars
+------------
+
+After the recorded runs, ``signoff run signoff/chindwin_pbch.toml --release -j
+7`` and the same for the east revision ran whole, beside each other, on the
+same databases and with the renewed ``runs/signoff.csv`` in the working tree
+(logs ``runs/2026-12-25-release-base.log`` and
+``runs/2026-12-25-release-east.log``, about 27 minutes each, DRC 1,399 s and
+1,531 s)::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS chindwin_pbch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS chindwin_pbch_east: 31 passed; not applicable: rebuilt, levels, faults
+
 What these runs are not
 -----------------------
 
@@ -243,4 +258,4 @@ ran in one invocation from a clean checkout. The flow ran from the detailed
 routes of routing 3, whose stages were kept because their scripts and inputs
 had not changed; the command and the scripts ran as separate commands; the
 first eco round was kept when the second round's upsizing step was added (see
-above). ``signoff run --release`` has not run on either revision.
+above). Release 1.0 waits for that run.
