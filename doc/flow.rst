@@ -257,11 +257,20 @@ moved, of the nets at cells within 2 um of a changed cell (the router
 otherwise stopped with DRT-1231 on a neighbour's pin), and of the nets whose
 wires this router release misreads (a turn into a point with a wire
 extension, which it reads as a diagonal segment and stops with DRT-1010).
-The detailed router then lays those nets again, with antenna diodes added and
-the changed nets routed again in up to three rounds, and the rows are filled
-again. After each antenna repair, a net that its diodes take over the fanout
-limit of 8 is split, its eastern loads moving behind new buffers until it is
-within the limit, and the new nets are routed globally at once. The stage writes ``eco_placed.odb`` before its detailed routing and
+The detailed router then lays those nets again, and the changed nets are
+routed again in up to three rounds, and the rows are filled again. The first
+round's antenna repair adds diodes. After it, a net that its diodes take over
+the fanout limit of 8 is split: its eastern loads other than the diodes move
+behind a new buffer beside the net's driver until it is within the limit, and
+the new nets are routed globally at once. Later rounds add no diode: each gate
+still over a rule gets a buffer beside it that drives it alone, the smallest
+of sg13g2_buf_4, _8 and _16 whose input gate area brings the pin's worst
+ratio 20% under the rule (``flow/antenna_buffers.tcl``). Buffers and split
+buffers inside the ACS region join its group before they are legalized. In
+the clean run of 2026-12-25 the second eco round ended with two antenna
+violations: five diodes beside one gate left its ratio unchanged (the router
+joined them above the violating layer), and each split moved the newest diode
+and a buffer 650 um east of the net's driver (``runs/2026-12-25-clean-run.rst``). The stage writes ``eco_placed.odb`` before its detailed routing and
 ``eco.odb`` after it, and stops if any net is left without a wire.
 
 A second round (``make eco2``) runs the same script on the first round's

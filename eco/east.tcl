@@ -12,6 +12,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 source flow/extract.tcl
+source flow/antenna_buffers.tcl
+set antenna_buffers 0
 rename_cells_apart_from_nets
 
 # Each cell's master, place and placement status
@@ -420,29 +422,34 @@ puts "east: [llength $new_cells] repeaters ($repeater) inserted on [llength $str
 # a logic cell finds a free site nearby; new fill goes into the gaps after
 # routing. On routing 3, with fill cleared only under the repeaters,
 # east_channel_sym_side_9 found no site (DPL-0036).
-set margin [expr {20 * $dbu}]
-set new_boxes {}
-foreach name $new_cells {
-  set box [[$block findInst $name] getBBox]
-  set height [expr {[$box yMax] - [$box yMin]}]
-  lappend new_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $height}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $height}]]
-}
-set cleared 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    continue
+proc clear_fill_around {names} {
+  set block [ord::get_db_block]
+  set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+  set new_boxes {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    lappend new_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $height}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $height}]]
   }
-  set box [$inst getBBox]
-  foreach new_box $new_boxes {
-    lassign $new_box x0 y0 x1 y1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      odb::dbInst_destroy $inst
-      incr cleared
-      break
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach new_box $new_boxes {
+      lassign $new_box x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        odb::dbInst_destroy $inst
+        incr cleared
+        break
+      }
     }
   }
+  return $cleared
 }
+set cleared [clear_fill_around $new_cells]
 puts "east: $cleared fill cells removed from the repeaters' sites"
 
 # Legalize only the repeaters
@@ -670,9 +677,9 @@ report_band "global route" guide_segments
 write_db $stage/east_placed.odb
 
 # Route the changed nets in detail, and repair antennas on the new routes
-# Diodes go in only after the first detailed route, because the global
+# Antenna repair waits for the first detailed route, because the global
 # routes of the guided nets are not the routes that the detailed router
-# follows. A later round routes again only around the diodes that its repair
+# follows. A later round routes again only around the buffers that its repair
 # added.
 set cells_round $cells_before
 for {set round 1} {1} {incr round} {
@@ -685,7 +692,31 @@ for {set round 1} {1} {incr round} {
   }
   set signatures [net_signatures]
   set cells_round [cell_snapshot]
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
+
+  # Clear fill around the gates of the violating nets, and buffer them
+  # The clean run of 2026-12-25 came here with two violations of the base
+  # database, and the diode that repair_antennas put beside a gate in the
+  # ACS region found no free site among the locked cells and the fill
+  # (DPL-0036); with the fill cleared it still found none, since a diode
+  # joins no group and must leave the region. A buffer beside the gate joins
+  # the region's group (flow/antenna_buffers.tcl).
+  set gates {}
+  set report [open $stage/antennas_$round.rpt]
+  set lines [split [read $report] "\n"]
+  close $report
+  foreach line $lines {
+    if {[regexp {^\s*Pin:\s+(\S+)/[^/\s]+\s} $line -> gate]} {
+      if {[$block findInst $gate] eq "NULL"} {
+        set gate [string map {\\ {}} $gate]
+      }
+      if {[$block findInst $gate] eq "NULL"} {
+        error "east: the antenna report names $gate, which the database does not hold"
+      }
+      lappend gates $gate
+    }
+  }
+  puts "east: [clear_fill_around [lsort -unique $gates]] fill cells removed around [llength [lsort -unique $gates]] gates of violating nets"
+  buffer_antenna_gates $stage/antennas_$round.rpt
   destroy_changed_wires $signatures
 }
 report_band "detailed route" wire_segments

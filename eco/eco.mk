@@ -17,7 +17,7 @@ EAST_BASE := $(FLOW_BUILD)/final/$(DESIGN_TOP)
 EAST_STAGE := $(ECO_BUILD)/east
 EAST_FINAL := $(ECO_BUILD)/final
 EAST_PORTS := $(ECO_BUILD)/ports
-EAST_SHARED := flow/settings.tcl flow/layer_rc.tcl flow/extract.tcl constraints/common.tcl constraints/func_east.sdc constraints/shift_east.sdc
+EAST_SHARED := flow/settings.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_buffers.tcl constraints/common.tcl constraints/func_east.sdc constraints/shift_east.sdc
 
 .PHONY: east east-estimate east-ports east-check east-check-floorplan
 .DELETE_ON_ERROR:

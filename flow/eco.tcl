@@ -25,6 +25,7 @@ set test_ports [get_ports {scan_en test_mode}]
 set shift_port [get_ports {scan_en}]
 
 source flow/extract.tcl
+source flow/antenna_buffers.tcl
 
 rename_cells_apart_from_nets
 
@@ -209,11 +210,14 @@ proc prepare_reroute {cells_before} {
 # Split nets that their diodes take over the fanout limit
 # On routing 2 the antenna repair put 11 diodes on one net of 8 loads
 # (net33199), which then carried 587 fF against 300 fF. The eastern loads of
-# such a net, diodes included, move behind a buffer of their own beside their
-# middle load until the net is within the limit; only the new buffers move in
-# the legalization. Placed at the loads' centre, one buffer of the first trial
+# such a net, its diodes aside, move behind a buffer of their own beside the
+# net's driver (beside their middle load where a port drives the net) until
+# the net is within the limit; only the new buffers move in the
+# legalization, and those inside the ACS region join its group first. Placed
+# at the loads' centre and outside the group, one buffer of the first trial
 # was legalized 312 um away.
 set antenna_splits 0
+set antenna_buffers 0
 proc net_loads {net} {
   set loads {}
   set diodes 0
@@ -249,12 +253,36 @@ proc split_diode_nets {limit} {
     set before [llength $loads]
 
     # Move the eastern loads behind a buffer until the net is within the limit
+    # Diodes stay on the net whose gates they protect, and the buffer goes
+    # beside the net's driver, so that its input adds no wire to the net. The
+    # clean run of 2026-12-25 moved diodes too and placed each buffer on the
+    # middle one of its moved loads: on net33404 (driver at x = 1464 um) two
+    # loads at 1490 and 2120 um put the buffer at 2120 um, its input became
+    # the violating gate at the end of a 650 um wire, and each later round
+    # added a link to a chain of buffers there; the stage ended with 2
+    # antenna violations.
     while {[llength $loads] > $limit} {
+      set gates {}
+      foreach load $loads {
+        if {[[[[lindex $load 2] getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          lappend gates $load
+        }
+      }
       set chunk [expr {min($limit, [llength $loads] - $limit + 1)}]
-      set moved [lrange $loads end-[expr {$chunk - 1}] end]
+      if {[llength $gates] < $chunk} {
+        error "eco: [$net getName] has [llength $loads] loads with its diodes and too few gates to move"
+      }
+      set moved [lrange $gates end-[expr {$chunk - 1}] end]
       set middle [lindex $moved [expr {[llength $moved] / 2}]]
       set x [expr {[lindex $middle 0] / double($dbu)}]
       set y [expr {[lindex $middle 1] / double($dbu)}]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set box [[$iterm getInst] getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+      }
       set pins [lmap load $moved {get_pins "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"}]
       insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins -location [list $x $y] \
         -buffer_name "antenna_split_[incr ::antenna_splits]"
@@ -279,6 +307,7 @@ proc split_diode_nets {limit} {
     incr split
   }
   if {$split} {
+    join_acs_region
     set locked {}
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
@@ -505,7 +534,9 @@ split_diode_nets 8
 destroy_changed_wires $after
 
 # Route the changed nets, and repair antennas on the new routes
-# A later round routes again only around the diodes that its repair added:
+# The first round adds diodes, later rounds buffer the gates that still
+# break a rule (see buffer_antenna_gates). A later round routes again only
+# around the cells that its repair added:
 # in the second trial each round routed the nets at all changed cells again
 # (3,500 to 3,750 nets), and left 11, then 6, then 1 antenna violation.
 set cells_round $cells_before
@@ -520,8 +551,12 @@ for {set round 1} {1} {incr round} {
   }
   set signatures [net_signatures]
   set cells_round [cell_snapshot]
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
-  split_diode_nets 8
+  if {$round == 1} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
+    split_diode_nets 8
+  } else {
+    buffer_antenna_gates $reports/antennas_$round.rpt
+  }
   destroy_changed_wires $signatures
 }
 

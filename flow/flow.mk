@@ -95,11 +95,11 @@ $(FLOW_BUILD)/antenna/antenna.odb: $(FLOW_BUILD)/grt/grt.odb $(call stamp,flow/a
 $(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/antenna/antenna.odb $(call stamp,flow/route.tcl) $(FLOW_SETTINGS)
 	$(call run_openroad,route)
 
-$(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/route/route.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(call stamp,flow/extract_spef.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/route/route.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/antenna_buffers.tcl) $(call stamp,flow/extract.tcl) $(call stamp,flow/extract_spef.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,eco)
 
 # The second round repairs what the first round's own changes left
-$(FLOW_BUILD)/eco2/eco2.odb: $(FLOW_BUILD)/eco/eco.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/extract.tcl) $(call stamp,flow/extract_spef.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/eco2/eco2.odb: $(FLOW_BUILD)/eco/eco.odb $(call stamp,flow/eco.tcl) $(call stamp,flow/antenna_buffers.tcl) $(call stamp,flow/extract.tcl) $(call stamp,flow/extract_spef.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	@mkdir -p $(FLOW_BUILD)/eco2
 	ECO_FROM=eco ECO_STAGE=eco2 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -log $(FLOW_BUILD)/eco2/eco2.log -exit flow/eco.tcl
 
