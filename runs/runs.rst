@@ -299,3 +299,13 @@ report at placement. The records beside this file give the cause and fix.
      - clean
      - 1,149,290 (the command's cell_area_um2)
      - 2026-12-25-east-routing3.rst
+   * - clean run: make signoff in a fresh clone of commit b10cdfa, 12 threads
+     - 2e698b3
+     - GDS of the base; the east ECO stopped (DPL-0036), no sign-off run
+     - +0.097 (flow's final stage)
+     - 0
+     - +0.050 (flow's final stage)
+     - not reported
+     - not run
+     - not reported
+     - 2026-12-25-clean-run.rst
