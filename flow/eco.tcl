@@ -269,10 +269,18 @@ proc split_diode_nets {limit} {
         }
       }
       set chunk [expr {min($limit, [llength $loads] - $limit + 1)}]
-      if {[llength $gates] < $chunk} {
-        error "eco: [$net getName] has [llength $loads] loads with its diodes and too few gates to move"
+      if {[llength $gates] >= $chunk} {
+        set moved [lrange $gates end-[expr {$chunk - 1}] end]
+      } else {
+        # More diodes than the gates can shed: the eastern loads move with
+        # the diodes among them, which stand beside the gates they protect
+        # and stay in reach of them behind the buffer at the driver. A net
+        # of the clean run of 2026-12-25 (second machine) came out of the
+        # first diode round with 16 loads and too few gates to move, and the
+        # stage stopped here.
+        set moved [lrange $loads end-[expr {$chunk - 1}] end]
+        puts "eco: [$net getName] has $diodes diodes among [llength $loads] loads; $chunk eastern loads move, diodes included"
       }
-      set moved [lrange $gates end-[expr {$chunk - 1}] end]
       set middle [lindex $moved [expr {[llength $moved] / 2}]]
       set x [expr {[lindex $middle 0] / double($dbu)}]
       set y [expr {[lindex $middle 1] / double($dbu)}]
