@@ -233,7 +233,7 @@ proc net_loads {net} {
   return [list [lsort -integer -index 0 $loads] $diodes]
 }
 
-proc split_diode_nets {limit} {
+proc split_diode_nets {limit cells_before} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set split 0
@@ -314,16 +314,29 @@ proc split_diode_nets {limit} {
     puts "eco: [$net getName] had $before loads with its diodes, [llength $loads] after the split"
     incr split
   }
-  if {$split} {
+  # Legalize the split buffers and the diodes of this round
+  # repair_antennas places its diodes without regard to the ACS region: a
+  # diode across the region's edge, or inside it and outside its group, is
+  # illegal. The clean run of commit dcf818c stopped at the placement check
+  # after the fill (DPL-0033) with no split in its last diode round, whose
+  # diodes were never legalized. Every cell new since the snapshot moves
+  # now, all others stay locked.
+  set moving {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+      lappend moving $inst
+    }
+  }
+  if {[llength $moving]} {
     join_acs_region
     set locked {}
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
     }
-    foreach inst $buffers {
+    foreach inst $moving {
       $inst setPlacementStatus PLACED
     }
     detailed_placement
@@ -332,7 +345,7 @@ proc split_diode_nets {limit} {
     }
   }
   global_route -end_incremental -allow_congestion
-  puts "eco: $split nets split behind [llength $buffers] buffers for their diodes"
+  puts "eco: $split nets split behind [llength $buffers] buffers for their diodes; [llength $moving] new cells legalized"
 }
 
 # Signal nets of two or more pins without a wire
@@ -537,8 +550,9 @@ write_db $build/$stage/${stage}_placed.odb
 # Antenna diodes on the changed global routes and the kept detailed wires
 # Diodes only: a jumper changes a route without changing the net's pins, so
 # its wires would not be found for routing again.
+set cells_diodes [cell_snapshot]
 repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
-split_diode_nets 8
+split_diode_nets 8 $cells_diodes
 destroy_changed_wires $after
 
 # Route the changed nets, and repair antennas on the new routes
@@ -561,7 +575,7 @@ for {set round 1} {1} {incr round} {
   set cells_round [cell_snapshot]
   if {$round == 1} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
-    split_diode_nets 8
+    split_diode_nets 8 $cells_round
   } else {
     buffer_antenna_gates $reports/antennas_$round.rpt
   }
@@ -577,10 +591,14 @@ if {[llength $open]} {
 # Fill, supplies and legality
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-tee -quiet -variable legality {check_placement -verbose}
-if {[regexp {\[ERROR} $legality]} {
-  puts $legality
-  error "eco: check_placement finds illegal cells"
+# On a failure the report and the database stay for reading
+if {[catch {tee -quiet -variable legality "check_placement -verbose -report_file_name $reports/placement_check.rpt"} message] || \
+    [regexp {\[ERROR} $legality]} {
+  if {[info exists legality]} {
+    puts $legality
+  }
+  write_db $build/$stage/${stage}_illegal.odb
+  error "eco: check_placement finds illegal cells ($message), see $reports/placement_check.rpt and ${stage}_illegal.odb"
 }
 write_db $build/$stage/$stage.odb
 puts "eco: wrote $build/$stage/$stage.odb"
