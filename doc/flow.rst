@@ -262,7 +262,14 @@ routed again in up to three rounds, and the rows are filled again. The first
 round's antenna repair adds diodes. After it, a net that its diodes take over
 the fanout limit of 8 is split: its eastern loads other than the diodes move
 behind a new buffer beside the net's driver until it is within the limit, and
-the new nets are routed globally at once. Later rounds add no diode: each gate
+the new nets are routed globally at once. A net with more diodes than its
+gates can shed moves its eastern loads with the diodes among them (in the
+second clean run, net25379 had 9 diodes among 16 loads). The diodes and split
+buffers of each diode round are then legalized with every other cell locked,
+since repair_antennas places its diodes without regard to the ACS region;
+before commit 98d3a5d they were legalized only where a net was split, and
+that run stopped at the placement check after the fill (DPL-0033). The check
+writes ``placement_check.rpt`` and ``eco_illegal.odb`` when it fails. Later rounds add no diode: each gate
 still over a rule gets a buffer beside it that drives it alone, the smallest
 of sg13g2_buf_4, _8 and _16 whose input gate area brings the pin's worst
 ratio 20% under the rule (``flow/antenna_buffers.tcl``). Buffers and split
