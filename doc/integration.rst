@@ -274,11 +274,21 @@ hypothesis, and you should not use its payload.
 What is signed off
 ------------------
 
-Both revisions passed whole runs of the sign-off command (SIGNOFF PASS) on
-routing 3 after its second eco round, flow commit 9f46e8e, with the project's
-own scripts passing: scan shift through all eight chains, the four-state reset
-simulation, the clock-tree figures and the floorplan, chain and frozen checks
-(``runs/2026-12-25-closure.rst``). Those runs did not start from a clean
-checkout, so no release is declared yet, although ``signoff run --release``
-passed on both revisions from the same databases. The hand-off views above were built from the same databases. The README
-gives the state of every check with the run that measured it.
+Release 1.0 is the design and flow of commit 98d3a5d. Both revisions passed
+the sign-off command (SIGNOFF PASS) in ``make signoff`` from a clean clone,
+with the project's own scripts passing: scan shift through all eight chains
+of each revision, the four-state reset simulation, the clock-tree figures and
+the floorplan, chain, frozen and east-pin checks
+(``runs/2026-12-26-clean-run2.rst``). That run took three invocations in one
+clone, the later two after fixes to the eco script; the record says which
+stages each built. ``signoff run --release`` passed on both revisions from
+its databases.
+
+The port table and clock figures above, and the hand-off views, are from
+routing 3 (flow commit 9f46e8e, ``runs/2026-12-25-closure.rst``), which also
+passed the sign-off command on both revisions; they were not built again from
+the clean run's databases. The clean run's own port paths, from
+``eco/port_paths.tcl``, are at the end of ``runs/2026-12-26-clean-run2.log``;
+there the stream inputs of the east revision read +0.563 ns at the slow
+corner, against +0.682 ns on routing 3. The README gives
+the state of every check with the run that measured it.

@@ -309,3 +309,13 @@ report at placement. The records beside this file give the cause and fix.
      - not run
      - not reported
      - 2026-12-25-clean-run.rst
+   * - second clean run: make signoff in a fresh clone, commits 0a77a72 to 98d3a5d in three invocations, 12 threads
+     - 2e698b3
+     - GDS of both revisions; make signoff: SIGNOFF PASS on both, own scripts passing
+     - +0.248 (both revisions)
+     - 0
+     - +0.067 (east: +0.074)
+     - 0
+     - clean
+     - 1,147,130 (east: 1,149,410; the command's cell_area_um2)
+     - 2026-12-26-clean-run2.rst
