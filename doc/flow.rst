@@ -102,10 +102,13 @@ Floorplan
 ---------
 
 The floorplan stage first removes the synthesis buffers and gives every tied
-pin its own tie cell, since the resizer does not buffer tie nets. The core is
-sized from all instance area, memories included, at 47%
-utilization, in a die with an aspect ratio of 3.5. Every memory position is
-derived from the core outline and the memory sizes:
+pin its own tie cell, since the resizer does not buffer tie nets. The die, the
+core, the memory places and the pin spans are figures in ``flow/outline.tcl``:
+release 1.0's outline, derived once from all instance area, memories included,
+at 47% utilization in a die with an aspect ratio of 3.5 (doc/plan.rst, section
+"Floorplan"). The stage prints the utilization that the netlist gives in that
+core, and the floorplan check holds it to 47% +- 3. The memories stand as
+follows:
 
 * The north row (R0, pins facing south) holds ``u_softbuf0`` at the west
   edge, ``u_decision1`` in the middle and ``u_decision4`` against the north
@@ -117,7 +120,11 @@ derived from the core outline and the memory sizes:
   channel and the free east corners.
 
 Rows are cut 10 um around each memory, and soft placement blockages cover the
-channels between neighbours in a row. The recursion's loop has an inclusive
+channels between neighbours in a row. A partial blockage lets global placement
+fill at most half of the sites in the channel between ``u_decision4`` and
+``u_decision0``, which every route of ``u_decision4``'s pins crosses; the
+placement stage removes it after global placement, because the detailed
+placer and the tree builder read any blockage that is not soft as a full one. The recursion's loop has an inclusive
 region in the middle of the band: the ACS array, the metric and tag registers,
 the shared store's staging registers and the units' predecessor selects
 (0.32 mm2 of cells). The region is 1,000 um wide, the plan's width, and as tall
@@ -217,10 +224,18 @@ Routing
 -------
 
 Global routing uses the layer adjustments of 0.5 on Metal2, 0.35 on Metal3 and
-0.1 on Metal4 and Metal5, with 30 congestion iterations. Any overflow left after
-them is kept and shown in ``build/flow/grt/congestion.rpt``, since with 0.65,
+0.1 on Metal4 and Metal5, with at most 30 congestion iterations (with 0.65,
 0.5 and 0.15 and 100 iterations the first full trial was still iterating after
-half an hour; on placement 8 the global route has no overflow. The stage then
+half an hour). Every global route of the flow, full or incremental, in the
+grt, antenna, eco and east stages, goes through ``route_globally`` or
+``check_global_route`` (``flow/settings.tcl``): the router runs with
+``-allow_congestion`` so that it finishes and writes its congestion report,
+and the stage then stops with the number and extent of the overflowing gcells
+if the router warned GRT-0115, if its report lists a gcell, or if any guide
+carries the congestion mark that the detailed router refuses (DRT-0352). The
+antenna repair's reroutes are checked the same way. The placement stage's
+congestion estimate (five iterations at stricter adjustments, no guides kept)
+is for its report only and is not checked. The stage then
 repairs design rules, setup and hold on the global routes' parasitics, since
 they read setup about 0.45 ns and hold about 0.35 ns worse than placement
 parasitics did, and routes the changed nets incrementally. Antennas are

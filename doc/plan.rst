@@ -571,9 +571,18 @@ Floorplan
 
 The die is a 3.5:1 rectangle between the demodulator (south) and the protocol
 MCU (north). The core is sized for 47% utilization, counting all instance area
-with the macros over the core area. The floorplan script derives every size
-below from the synthesized netlist, so the figures change with it. These are from
-placement runs 4 and 5, which share the floorplan.
+with the macros over the core area. Up to release 1.0 the floorplan script
+derived every size from the synthesized netlist on every run, so the die moved
+between builds of the same RTL (3,269.76 um wide in routing 3, 3,274.08 um in
+the run that signed off release 1.0). From release 1.0.1 the outline is fixed
+as figures (``flow/outline.tcl``, table "Outline" below): release 1.0's die,
+core, memory places and pin spans, derived once as below from its netlist
+(1,393,201 um2 of instances, 47.0% of the core). The floorplan check holds the
+placed and the final design to these figures to the database unit and reports
+the utilization; a change of the netlist's area shows as a utilization outside
+47% +- 3, not as a new outline.
+
+The derivation, as first made on placement runs 4 and 5:
 
 .. list-table:: Derived sizes
    :header-rows: 1
@@ -601,6 +610,42 @@ placement runs 4 and 5, which share the floorplan.
      - the plan's size; the array has about 0.16 mm2 of cells, and with its
        metric registers and selects, which the built region also holds,
        0.32 mm2
+
+.. list-table:: Outline (release 1.0, fixed from release 1.0.1; um)
+   :header-rows: 1
+
+   * - item
+     - figures
+   * - die
+     - 0 0 to 3,274.08 933.66 (aspect 3.507)
+   * - core
+     - 10.08 11.34 to 3,264.00 922.32 (margins 10.08 um east and west, 11.34 um
+       north and south, on the site and row grid)
+   * - north row, R0
+     - u_softbuf0 at 10.08 803.54; u_decision1 at 1,054.68 857.96;
+       u_decision4 at 2,099.28 857.96; u_decision0 at 2,099.28 733.60
+   * - south row, MX
+     - u_softbuf1 at 10.08 11.34; u_decision2 at 934.56 11.34;
+       u_decision3 at 2,099.28 11.34
+   * - pins
+     - sym_* bottom 804.56 to 924.56; clk_core, rst_core_n bottom 1,729.04 to
+       2,089.28; res_* top 2,893.76 to 3,254.00; ring, scan and test ports left
+       140.12 to 793.54
+
+The channel of the stack, between ``u_decision4`` and ``u_decision0`` (x 2,099.28
+to 2,883.76 um, y 797.96 to 857.96 um), has about 40 um of rows inside the
+macros' halos, and every route of ``u_decision4``'s pins leaves through it.
+In the run that signed off release 1.0, placement filled 75% of those rows,
+mostly with the list unit (its CRC, payload and slot registers and read
+selects; 23,600 um2 of cells in 31,400 um2 of rows), whose nets crossed any
+vertical cut of the channel 100 to 165 times. Its horizontal gcells overflowed
+by one track during the global routes, and on another build of the same commit
+the antenna stage's route kept the overflow and detailed routing refused the
+guides. From release 1.0.1 a partial placement blockage lets global placement
+fill at most half of the channel's sites; it is removed after global
+placement, since the detailed placer and the tree builder read it as a full
+blockage. Every global route of the flow stops its stage when it ends with
+overflow.
 
 The macros are 784 um strips with their pins on one long edge, so they form a north
 row (orientation R0) and a south row (MX) with the pin edges facing the logic band

@@ -482,7 +482,7 @@ global_connect
 
 # Route the changed nets globally
 destroy_changed_wires $nets_before
-global_route -end_incremental -allow_congestion -congestion_report_file $stage/congestion.rpt
+route_globally east "of the changed nets" $stage/congestion.rpt -end_incremental
 
 # Guide the stream across the south row through the band
 # The global router of this release gives Metal5 over these macros no

@@ -18,11 +18,16 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+route_globally antenna first $reports/congestion.rpt -congestion_iterations 30 -verbose
 
 # Repair antennas
-# Each round reroutes the nets that took a diode.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Each round reroutes the nets that took a diode or a jumper, and the stage
+# stops if the reroutes bring back overflow.
+# The router keeps the report file of the first route, so that report is
+# removed first and read again after the repair.
+file delete -force $reports/congestion.rpt
+tee -variable repair {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20}
+check_global_route antenna "after the antenna repair" $repair $reports/congestion.rpt
 tee -quiet -variable antennas {check_antennas}
 puts $antennas
 

@@ -138,6 +138,7 @@ proc buffer_antenna_gates {report_file} {
       $inst setPlacementStatus PLACED
     }
   }
-  global_route -end_incremental -allow_congestion
+  set folder [file dirname $report_file]
+  route_globally [file tail $folder] "after the antenna buffers" $folder/congestion_buffers.rpt -end_incremental
   puts "eco: [llength $buffers] buffers beside gates over their antenna rule"
 }

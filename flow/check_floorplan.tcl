@@ -56,6 +56,70 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 puts [format "check_floorplan: placed utilization %.1f%%, for information" [utilization $block]]
 
+# Outline figures
+# The die, the core, each memory's place and orientation and the pin spans
+# are release 1.0's figures (flow/outline.tcl); the placed design must match
+# them to the database unit.
+source flow/outline.tcl
+proc to_dbu {block values} {
+  return [lmap value $values {expr {round($value * [$block getDbUnitsPerMicron])}}]
+}
+proc box_list {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+check outline_die [expr {[box_list $die] eq [to_dbu $block $outline::die]}] \
+  [format "die %s um, figures %s" [lmap v [box_list $die] {microns $block $v}] $outline::die]
+check outline_core [expr {[box_list $core] eq [to_dbu $block $outline::core]}] \
+  [format "core %s um, figures %s" [lmap v [box_list $core] {microns $block $v}] $outline::core]
+foreach {unit place} $outline::macros {
+  lassign $place x y orientation
+  set inst ""
+  foreach candidate [$block getInsts] {
+    if {[[$candidate getMaster] isBlock] && [string match "$unit\[./\]*" [$candidate getName]]} {
+      set inst $candidate
+    }
+  }
+  if {$inst eq ""} {
+    check outline_$unit 0 "no memory under $unit"
+    continue
+  }
+  set box [$inst getBBox]
+  set found [list [$box xMin] [$box yMin] [$inst getOrient]]
+  check outline_$unit [expr {$found eq [concat [to_dbu $block [list $x $y]] $orientation]}] \
+    [format "at %.3f %.3f %s, figures %.3f %.3f %s" [microns $block [$box xMin]] [microns $block [$box yMin]] \
+      [$inst getOrient] $x $y $orientation]
+}
+foreach {name span} $outline::pins {
+  lassign $span edge from to patterns
+  lassign [to_dbu $block [list $from $to]] low high
+  set count 0
+  set wrong {}
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $patterns {
+      # Port patterns name bus bits as in SDC: brackets are literal
+      if {[string match [string map {[ \\[ ] \\]} $pattern] [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} continue
+    incr count
+    set box [$bterm getBBox]
+    switch $edge {
+      bottom { set ok [expr {[$box yMin] == [$die yMin] && [$box xMin] >= $low && [$box xMax] <= $high}] }
+      top { set ok [expr {[$box yMax] == [$die yMax] && [$box xMin] >= $low && [$box xMax] <= $high}] }
+      left { set ok [expr {[$box xMin] == [$die xMin] && [$box yMin] >= $low && [$box yMax] <= $high}] }
+      default { set ok 0 }
+    }
+    if {!$ok} {
+      lappend wrong [$bterm getName]
+    }
+  }
+  check outline_pins_$name [expr {$count > 0 && ![llength $wrong]}] \
+    [format "%d pins on the %s edge within %.2f to %.2f um; outside: %s" $count $edge $from $to \
+      [expr {[llength $wrong] ? [lrange $wrong 0 4] : "none"}]]
+}
+
 # Die aspect ratio
 set aspect [expr {double([$die dx]) / [$die dy]}]
 check aspect_ratio [expr {abs($aspect - 3.5) <= 0.035}] [format "%.3f, target 3.5 +- 1%%" $aspect]

@@ -344,7 +344,7 @@ proc split_diode_nets {limit cells_before} {
       $inst setPlacementStatus PLACED
     }
   }
-  global_route -end_incremental -allow_congestion
+  route_globally $::stage "after splitting diode nets" $::reports/congestion_split.rpt -end_incremental
   puts "eco: $split nets split behind [llength $buffers] buffers for their diodes; [llength $moving] new cells legalized"
 }
 
@@ -372,7 +372,7 @@ proc route_open_nets {} {
     $iterm disconnect
     $iterm connect $net
   }
-  global_route -end_incremental -allow_congestion
+  route_globally $::stage "of open nets" $::reports/congestion_open.rpt -end_incremental
   puts "eco: [llength $nets] open nets routed globally again"
 }
 
@@ -542,7 +542,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 set after [destroy_changed_wires $before]
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
+route_globally $stage "after the repairs" $reports/congestion.rpt -end_incremental
 
 puts "eco: [llength [turn_extension_nets]] nets with a turn into an extended point after the global route"
 write_db $build/$stage/${stage}_placed.odb

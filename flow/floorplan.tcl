@@ -15,34 +15,23 @@ remove_buffers
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
-# Size the core from all instance area, macros included
-# The core's corner sits on the site and row grid, which fixes the margins.
-set target_utilization 0.47
-set die_aspect 3.5
-set margin_x 10.08
-set margin_y 11.34
-set site_width 0.48
-set row_height 3.78
+# Take the outline from its figures
+# flow/outline.tcl holds release 1.0's die, core, memory places and pin
+# spans. The instance area only sets the utilization, which the floorplan
+# check holds to 47% +- 3.
+source flow/outline.tcl
 set instance_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set instance_area [expr {$instance_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area [expr {$instance_area / $target_utilization}]
-
-# Solve w + 2 mx = 3.5 (h + 2 my) with w h = core area, then snap to rows and sites
-set a $die_aspect
-set b [expr {2.0 * $a * $margin_y - 2.0 * $margin_x}]
-set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_area)) / (2.0 * $a)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: instance area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f" \
-  $instance_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+lassign $outline::die die_x0 die_y0 die_x1 die_y1
+lassign $outline::core core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "floorplan: instance area %.0f um2, core %.2f x %.2f um (%.1f%% utilization), die %.2f x %.2f um, aspect %.3f" \
+  $instance_area [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [expr {100.0 * $instance_area / $core_area}] \
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]]
+initialize_floorplan -site CoreSite -die_area $outline::die -core_area $outline::core
 
 # Make routing tracks on the cells' grid
 # The platform's tracks miss the cell pins; 0.48 um across and 0.42 um up fit them.
@@ -69,42 +58,16 @@ if {[llength [macro_instances]] != 7} {
   error "floorplan: expected 7 memories, found [llength [macro_instances]]"
 }
 
-# Share the spare row width
-# The south row keeps a channel for the symbol stream pins west of
-# u_decision2; the rest of the spare width is split evenly between the
-# clk_core channel and the free east corners, which take the result pins
-# and the list unit.
-set symbol_channel 140.0
-set stack_channel 60.0
-set minimum_channel 25.0
-set spare [expr {$x1 - $x0 - $width(u_softbuf1) - $width(u_decision2) - $width(u_decision3)}]
-set corner [expr {($spare - $symbol_channel) / 2.0}]
-set clock_channel [expr {$spare - $symbol_channel - $corner}]
-
-# Place a memory on the manufacturing grid and lock it
-proc place_memory {inst x y orientation} {
-  set x [expr {round($x * 200) / 200.0}]
-  set y [expr {round($y * 200) / 200.0}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  $inst setPlacementStatus LOCKED
-  puts [format "floorplan: %-28s %s at %.3f %.3f" [$inst getName] $orientation $x $y]
+# Place the memories at their figures and lock them
+# The north row faces its pins south (R0), the south row north (MX), and
+# u_decision4 stands behind u_decision0 with a 60 um channel between them.
+foreach {unit place} $outline::macros {
+  lassign $place x y orientation
+  place_macro -macro_name [$memory($unit) getName] -location [list $x $y] -orientation $orientation -exact
+  $memory($unit) setPlacementStatus LOCKED
+  puts [format "floorplan: %-28s %s at %.3f %.3f" [$memory($unit) getName] $orientation $x $y]
 }
-
-# Place the north row, pins facing south
-set north_stack_x [expr {$x1 - $corner - $width(u_decision4)}]
-set north_middle_x [expr {($x0 + $width(u_softbuf0) + $north_stack_x - $width(u_decision1)) / 2.0}]
-place_memory $memory(u_softbuf0) $x0 [expr {$y1 - $height(u_softbuf0)}] R0
-place_memory $memory(u_decision1) $north_middle_x [expr {$y1 - $height(u_decision1)}] R0
-place_memory $memory(u_decision4) $north_stack_x [expr {$y1 - $height(u_decision4)}] R0
-place_memory $memory(u_decision0) $north_stack_x \
-  [expr {$y1 - $height(u_decision4) - $stack_channel - $height(u_decision0)}] R0
-
-# Place the south row, mirrored so that pins face north
-set south_middle_x [expr {$x0 + $width(u_softbuf1) + $symbol_channel}]
-set south_east_x [expr {$south_middle_x + $width(u_decision2) + $clock_channel}]
-place_memory $memory(u_softbuf1) $x0 $y0 MX
-place_memory $memory(u_decision2) $south_middle_x $y0 MX
-place_memory $memory(u_decision3) $south_east_x $y0 MX
+set minimum_channel 25.0
 
 # Check the channels between neighbours
 proc channel_width {west east} {
@@ -140,6 +103,26 @@ foreach pair $channels {
   set high [expr {min([$west yMax], [$east yMax]) / double($dbu)}]
   create_blockage -soft -region [list [expr {[$west xMax] / double($dbu)}] $low [expr {[$east xMin] / double($dbu)}] $high]
 }
+
+# Limit the cell density in the channel of the stack
+# The 60 um channel between u_decision4 and u_decision0 has about 40 um of
+# rows, and every route of u_decision4's pins leaves through it. The
+# placement of the release 1.0 run filled 75% of its rows, mostly with the
+# list unit (its CRC, payload and slot registers and the read selects), and
+# their nets, about 100 to 165 across any vertical cut, overflowed the
+# horizontal layers there at the global routing and antenna stages (x 2,138
+# to 2,620 um, y 799 to 850 um). A partial blockage lets global placement
+# fill at most half of the channel's sites, so that u_decision4's own
+# registers and selects stay and the rest of the list unit goes to the band
+# below u_decision0 and the north-east corner. The read registers beside
+# its pins are placed after global placement and do not count.
+set stack_box [list [expr {[[$memory(u_decision4) getBBox] xMin] / double($dbu)}] \
+  [expr {[[$memory(u_decision0) getBBox] yMax] / double($dbu)}] \
+  [expr {[[$memory(u_decision4) getBBox] xMax] / double($dbu)}] \
+  [expr {[[$memory(u_decision4) getBBox] yMin] / double($dbu)}]]
+set stack_density 50
+create_blockage -region $stack_box -max_density $stack_density
+puts [format "floorplan: stack channel %s at most %d%% for global placement" [lmap value $stack_box {format %.2f $value}] $stack_density]
 
 # Reserve a Metal5 band over the middle of each south-row macro
 # The east-edge revision runs the symbol stream over u_decision2 and
@@ -210,20 +193,10 @@ proc edge_span {edge from to names} {
   set_io_pin_constraint -region [format "%s:%.2f-%.2f" $edge $from $to] -pin_names $pins -group -order
   puts [format "floorplan: %d pins on %s edge from %.1f to %.1f" [llength $pins] $edge $from $to]
 }
-set symbol_from [expr {[[$memory(u_softbuf1) getBBox] xMax] / double($dbu) + $halo}]
-set symbol_to [expr {[[$memory(u_decision2) getBBox] xMin] / double($dbu) - $halo}]
-if {$symbol_to > ($x1 - $x0) / 3.0 + $x0} {
-  error "floorplan: symbol pins leave the western third"
+foreach {name span} $outline::pins {
+  lassign $span edge from to ports
+  edge_span $edge $from $to $ports
 }
-edge_span bottom $symbol_from $symbol_to {sym_valid sym_iq[*] sym_side[*] sym_ready}
-set clock_from [expr {[[$memory(u_decision2) getBBox] xMax] / double($dbu) + $halo}]
-set clock_to [expr {[[$memory(u_decision3) getBBox] xMin] / double($dbu) - $halo}]
-edge_span bottom $clock_from $clock_to {clk_core rst_core_n}
-set result_from [expr {[[$memory(u_decision4) getBBox] xMax] / double($dbu) + $halo}]
-edge_span top $result_from [expr {$x1 - $halo}] {res_valid res_data[*] res_ready}
-set ring_from [expr {[[$memory(u_softbuf1) getBBox] yMax] / double($dbu) + $halo}]
-set ring_to [expr {[[$memory(u_softbuf0) getBBox] yMin] / double($dbu) - $halo}]
-edge_span left $ring_from $ring_to {ring_clk rst_ring_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*] scan_en test_mode scan_in[*] scan_out[*]}
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
 
 # Write the database

@@ -68,7 +68,7 @@ $(FLOW_NETLIST): $(call stamp,flow/synth.tcl) $(call stamp,$(DESIGN_JSON)) $(cal
 $(FLOW_BUILD)/scan/scan.odb: $(FLOW_NETLIST) $(call stamp,flow/scan.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,scan)
 
-$(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/scan/scan.odb $(call stamp,flow/floorplan.tcl) $(FLOW_SETTINGS)
+$(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/scan/scan.odb $(call stamp,flow/floorplan.tcl flow/outline.tcl) $(FLOW_SETTINGS)
 	$(call run_openroad,floorplan)
 
 $(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/floorplan/floorplan.odb $(call stamp,flow/pdn.tcl) $(FLOW_SETTINGS)

@@ -13,13 +13,14 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 # Metal2 holds the cell pins' access, so it gets the largest adjustment. With
 # 0.65, 0.5 and 0.15 and 100 congestion iterations, the first full trial was
 # still iterating after 30 minutes, with the horizontal layers over capacity
-# east of the ACS region. The route now keeps what overflow is left after 30
-# iterations, and the stage reports it.
+# east of the ACS region. The route now runs at most 30 congestion iterations,
+# and the stage stops if overflow is left (route_globally in
+# flow/settings.tcl); so do the incremental routes below.
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+route_globally grt first $reports/congestion.rpt -congestion_iterations 30 -verbose
 
 # Report timing on the global routes
 estimate_parasitics -global_routing
@@ -43,7 +44,7 @@ set_case_analysis 0 $test_ports
 global_route -start_incremental
 join_acs_region
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_design.rpt
+route_globally grt "after the design repair" $reports/congestion_design.rpt -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -max_utilization 70 -repair_tns 100 -max_iterations 400
 unset_case_analysis $shift_port
@@ -52,7 +53,7 @@ set_case_analysis 0 $shift_port
 global_route -start_incremental
 join_acs_region
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_timing.rpt
+route_globally grt "after the timing repair" $reports/congestion_timing.rpt -end_incremental
 
 # Report on the repaired global routes
 estimate_parasitics -global_routing

@@ -185,6 +185,22 @@ global_placement -timing_driven -routability_driven -density 0.60
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+
+# Remove the partial blockage of the stack channel
+# It is for global placement only: the detailed placer and the tree builder
+# read any blockage that is not soft as a full one, and would move the
+# channel's registers out.
+set partial 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    incr partial
+  }
+}
+if {$partial != 1} {
+  error "place: expected the one partial blockage of the stack channel, found $partial"
+}
+puts "place: removed the partial blockage of the stack channel after global placement"
 foreach inst $memories {
   place_macro_registers $inst
 }

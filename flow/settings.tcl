@@ -111,3 +111,59 @@ proc join_acs_region {} {
   }
   puts "flow: $joined new cells inside the ACS region joined its group"
 }
+
+# Stop a stage whose global route ends with overflow
+# The router runs with -allow_congestion so that it finishes and writes its
+# congestion report; a route that still overflows then stops the stage here,
+# with the overflowing gcells and their extent, instead of leaving detailed
+# routing to refuse the guides (DRT-0352, "Input route guides are
+# congested", as on one clean build of release 1.0 after the antenna stage).
+# The route's own output is checked for the router's warning GRT-0115
+# ("Global routing finished with congestion"), its congestion report for
+# overflowing gcells, and the guides for the congestion mark that the
+# detailed router refuses.
+proc check_global_route {stage label output report} {
+  set gcells 0
+  set extent {}
+  if {$report ne "" && [file exists $report]} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      incr gcells
+      if {![llength $extent]} {
+        set extent [list $x0 $y0 $x1 $y1]
+      } else {
+        lassign $extent a b c d
+        set extent [list [expr {min($a, $x0)}] [expr {min($b, $y0)}] [expr {max($c, $x1)}] [expr {max($d, $y1)}]]
+      }
+    }
+    if {$gcells == 0 && [regexp {violation type} $text]} {
+      error "$stage: unparsed congestion report $report"
+    }
+  }
+  set congested 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        incr congested
+      }
+    }
+  }
+  set warned [regexp {GRT-0115} $output]
+  if {$gcells || $congested || $warned} {
+    set where [expr {[llength $extent] ? [format " between x %.1f and %.1f um, y %.1f and %.1f um" \
+      [lindex $extent 0] [lindex $extent 2] [lindex $extent 1] [lindex $extent 3]] : ""}]
+    puts "$stage: ERROR the global route ($label) ends with overflow: $gcells gcells over capacity$where,\
+      $congested guides marked congested[expr {$warned ? ", router warning GRT-0115" : ""}]; see $report"
+    error "$stage: the global route ($label) ends with overflow"
+  }
+  puts "$stage: the global route ($label) ends without overflow"
+}
+
+# Route globally, or finish an incremental route, and check for overflow
+proc route_globally {stage label report args} {
+  file delete -force $report
+  tee -variable output [list global_route {*}$args -allow_congestion -congestion_report_file $report]
+  check_global_route $stage $label $output $report
+}
