@@ -635,10 +635,11 @@ The derivation, as first made on placement runs 4 and 5:
 The channel of the stack, between ``u_decision4`` and ``u_decision0`` (x 2,099.28
 to 2,883.76 um, y 797.96 to 857.96 um), has about 40 um of rows inside the
 macros' halos, and every route of ``u_decision4``'s pins leaves through it.
-In the run that signed off release 1.0, placement filled 75% of those rows,
-mostly with the list unit (its CRC, payload and slot registers and read
-selects; 23,600 um2 of cells in 31,400 um2 of rows), whose nets crossed any
-vertical cut of the channel 100 to 165 times. Its horizontal gcells overflowed
+In the run that signed off release 1.0, its whole rows (29,650 um2) were 80%
+full after the global routing stage, 15,200 um2 of that with list-unit cells
+other than its read selects (its CRC, payload and slot registers), and the
+nets of the cells in the channel crossed any vertical cut of it 100 to 165
+times (``flow/gcell_usage.tcl`` and a probe of the nets' spans). Its horizontal gcells overflowed
 by one track during the global routes, and on another build of the same commit
 the antenna stage's route kept the overflow and detailed routing refused the
 guides. From release 1.0.1 a partial placement blockage lets global placement
