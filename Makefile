@@ -136,20 +136,27 @@ define handoff_revision
 endef
 
 # Full sign-off of both revisions from a clean checkout
-# The sign-off command runs on each revision while the project's own scripts
-# run beside it. Every part runs even when another fails, and the target
-# fails if any did. SIGNOFF_ARGS takes --record to renew runs/signoff.csv,
-# and -j to set the command's cores for each revision.
+# The sign-off command runs on the base and then on the east revision, while
+# the project's own scripts run beside it. Every part runs even when another
+# fails, and the target fails if any did, or if a run left no status. Run
+# side by side in the release 1.0 run, each revision's DRC took 5,597 s; the
+# release runs of the same databases, one at a time, took 1,522 s and 1,469 s
+# in all, so the revisions now run one after the other. SIGNOFF_ARGS takes
+# --record to renew runs/signoff.csv, and -j to set the command's cores.
 SIGNOFF_SCRIPTS := reset-check scan-shift clock-tree check-final scan-shift-east clock-tree-east east-ports east-check east-check-floorplan
 signoff: flow-final $(EAST_FINAL)/$(DESIGN_TOP).gds
 	@status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & base=$$!; \
-	signoff run $(EAST_CONFIG) $(SIGNOFF_ARGS) > build/signoff_east.log 2>&1 & east=$$!; \
+	rm -f build/signoff.status build/signoff_east.status; \
+	{ signoff run $(CONFIG) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; echo $$? > build/signoff.status; \
+	  signoff run $(EAST_CONFIG) $(SIGNOFF_ARGS) > build/signoff_east.log 2>&1; echo $$? > build/signoff_east.status; } & runs=$$!; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
-	wait $$base || { echo "signoff: the sign-off command failed on chindwin_pbch"; status=1; }; \
-	wait $$east || { echo "signoff: the sign-off command failed on chindwin_pbch_east"; status=1; }; \
+	wait $$runs; \
+	for revision in chindwin_pbch:signoff chindwin_pbch_east:signoff_east; do \
+	  result=$$(cat build/$${revision#*:}.status 2>/dev/null); \
+	  if [ "$$result" != 0 ]; then echo "signoff: the sign-off command failed on $${revision%%:*} (status $${result:-missing})"; status=1; fi; \
+	done; \
 	cat build/signoff.log build/signoff_east.log; \
 	exit $$status
 

@@ -224,9 +224,11 @@ Routing
 -------
 
 Global routing uses the layer adjustments of 0.5 on Metal2, 0.35 on Metal3 and
-0.1 on Metal4 and Metal5, with at most 30 congestion iterations (with 0.65,
+0.1 on Metal4 and Metal5, with at most 100 congestion iterations (with 0.65,
 0.5 and 0.15 and 100 iterations the first full trial was still iterating after
-half an hour). Every global route of the flow, full or incremental, in the
+half an hour; with the present adjustments an iteration takes about 10 s, and
+a budget of 30 left two gcells one track over in one of three builds of
+commit 8a4d259). Every global route of the flow, full or incremental, in the
 grt, antenna, eco and east stages, goes through ``route_globally`` or
 ``check_global_route`` (``flow/settings.tcl``): the router runs with
 ``-allow_congestion`` so that it finishes and writes its congestion report,

@@ -18,7 +18,8 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 pin_access
-route_globally antenna first $reports/congestion.rpt -congestion_iterations 30 -verbose
+# The iteration budget is the global routing stage's (flow/grt.tcl).
+route_globally antenna first $reports/congestion.rpt -congestion_iterations 100 -verbose
 
 # Repair antennas
 # Each round reroutes the nets that took a diode or a jumper, and the stage

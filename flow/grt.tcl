@@ -13,14 +13,20 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 # Metal2 holds the cell pins' access, so it gets the largest adjustment. With
 # 0.65, 0.5 and 0.15 and 100 congestion iterations, the first full trial was
 # still iterating after 30 minutes, with the horizontal layers over capacity
-# east of the ACS region. The route now runs at most 30 congestion iterations,
-# and the stage stops if overflow is left (route_globally in
-# flow/settings.tcl); so do the incremental routes below.
+# east of the ACS region. With 0.5, 0.35 and 0.1 an extra iteration takes
+# about 10 s. A budget of 30 was too small: on the placement of commit
+# 8a4d259 the first route needed 28 at 12 and at 4 threads and 30 in a probe
+# at 2 threads, and the antenna stage's route at 4 threads ended after 30
+# with two gcells one track over at the west mouth of the stack channel. The
+# last overflow in those routes was there and nowhere else (congestion
+# reports every fourth iteration of the probe). The budget is now 100, and
+# the stage stops if overflow is left (route_globally in flow/settings.tcl);
+# so do the incremental routes below.
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 pin_access
-route_globally grt first $reports/congestion.rpt -congestion_iterations 30 -verbose
+route_globally grt first $reports/congestion.rpt -congestion_iterations 100 -verbose
 
 # Report timing on the global routes
 estimate_parasitics -global_routing
