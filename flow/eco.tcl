@@ -462,7 +462,13 @@ proc upsize_overloaded_drivers {} {
     }
     foreach entry $pins {
       lassign $entry name pin
+      # OpenSTA prints bus-bit brackets plain, the database keeps them
+      # escaped: the second eco round of commit 8a4d259 stopped here on
+      # u_list.read_word[309]_reg.
       set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+      }
       if {$inst eq "NULL"} {
         error "eco: no cell $name for a capacitance violator"
       }
