@@ -302,7 +302,10 @@ result, with ``ECO_FROM=eco`` and ``ECO_STAGE=eco2``, and repairs what the first
 round's own buffers and diodes left; after its design repair it replaces each
 driver still over its capacitance limit by the next size of its function
 (repair_design reported eight sg13g2_buf_1 repeaters on the decision memories'
-write data at up to 0.35 pF against 0.30 pF and changed nothing). Where the first round left no setup,
+write data at up to 0.35 pF against 0.30 pF and changed nothing). It finds each
+driver by the name that OpenSTA prints, and by the same name with its bus-bit
+brackets escaped, as the database keeps them (commit 954a473; before it, the
+second round of a build of commit 8a4d259 stopped on ``u_list.read_word[309]_reg``). Where the first round left no setup,
 hold, slew, capacitance, antenna or open-net miss, it writes that database
 unchanged. The final stage reads ``eco2.odb``.
 
