@@ -5,7 +5,17 @@ carry the stream, are checked open; every other check is the base's.
 
 --- a/flow/check_floorplan.tcl
 +++ b/flow/check_floorplan.tcl
-@@ -165,6 +165,7 @@
+@@ -89,6 +89,9 @@
+     [format "at %.3f %.3f %s, figures %.3f %.3f %s" [microns $block [$box xMin]] [microns $block [$box yMin]] \
+       [$inst getOrient] $x $y $orientation]
+ }
++# The east revision moves the symbol stream to the east edge, at the height
++# of the south row (u_decision3 from y 11.34 to 75.70 um).
++dict set outline::pins symbol {right 11.34 75.70 {sym_valid sym_iq[*] sym_side[*] sym_ready}}
+ foreach {name span} $outline::pins {
+   lassign $span edge from to patterns
+   lassign [to_dbu $block [list $from $to]] low high
+@@ -230,6 +233,7 @@
        south { set ok [expr {$y_min == [$die yMin] && $x_min >= $low && $x_max <= $high}] }
        north { set ok [expr {$y_max == [$die yMax] && $x_min >= $low && $x_max <= $high}] }
        west { set ok [expr {$x_min == [$die xMin] && $y_min >= $low && $y_max <= $high}] }
@@ -13,7 +23,7 @@ carry the stream, are checked open; every other check is the base's.
      }
      if {!$ok} {
        lappend wrong $name
-@@ -174,9 +175,9 @@
+@@ -239,9 +243,9 @@
      [format "%d pins on the %s edge from %.1f to %.1f um; outside: %s" [llength $names] $edge \
        [microns $block $low] [microns $block $high] [expr {[llength $wrong] ? [lrange $wrong 0 4] : "none"}]]
  }
@@ -26,7 +36,7 @@ carry the stream, are checked open; every other check is the base's.
  check_pins result {res_*} north [[$memory(u_decision4) getBBox] xMax] [$die xMax]
  check_pins ring_and_test {ring_* rst_ring_n scan_* test_mode} west \
    [[$memory(u_softbuf1) getBBox] yMax] [[$memory(u_softbuf0) getBBox] yMin]
-@@ -296,7 +297,13 @@
+@@ -361,7 +365,13 @@
        set covered 1
      }
    }

@@ -109,6 +109,7 @@ foreach {name span} $outline::pins {
       bottom { set ok [expr {[$box yMin] == [$die yMin] && [$box xMin] >= $low && [$box xMax] <= $high}] }
       top { set ok [expr {[$box yMax] == [$die yMax] && [$box xMin] >= $low && [$box xMax] <= $high}] }
       left { set ok [expr {[$box xMin] == [$die xMin] && [$box yMin] >= $low && [$box yMax] <= $high}] }
+      right { set ok [expr {[$box xMax] == [$die xMax] && [$box yMin] >= $low && [$box yMax] <= $high}] }
       default { set ok 0 }
     }
     if {!$ok} {
