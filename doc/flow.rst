@@ -232,9 +232,13 @@ commit 8a4d259). Every global route of the flow, full or incremental, in the
 grt, antenna, eco and east stages, goes through ``route_globally`` or
 ``check_global_route`` (``flow/settings.tcl``): the router runs with
 ``-allow_congestion`` so that it finishes and writes its congestion report,
-and the stage then stops with the number and extent of the overflowing gcells
-if the router warned GRT-0115, if its report lists a gcell, or if any guide
-carries the congestion mark that the detailed router refuses (DRT-0352). The
+and the stage then stops, with the router's total and the extent of the
+gcells in its report, if the router warned GRT-0115, if its final table
+counts any overflow, or if any guide carries the congestion mark that the
+detailed router refuses (DRT-0352). The report file can list gcells one
+track over where the router counts none (two builds at 4 threads, after 30
+and after 16 iterations, with a table of zeros, no warning and no guide
+marked); those are printed and do not stop the stage. The
 antenna repair's reroutes are checked the same way. The placement stage's
 congestion estimate (five iterations at stricter adjustments, no guides kept)
 is for its report only and is not checked. The stage then

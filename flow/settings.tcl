@@ -117,11 +117,16 @@ proc join_acs_region {} {
 # congestion report; a route that still overflows then stops the stage here,
 # with the overflowing gcells and their extent, instead of leaving detailed
 # routing to refuse the guides (DRT-0352, "Input route guides are
-# congested", as on one clean build of release 1.0 after the antenna stage).
-# The route's own output is checked for the router's warning GRT-0115
-# ("Global routing finished with congestion"), its congestion report for
-# overflowing gcells, and the guides for the congestion mark that the
-# detailed router refuses.
+# congested", as on one clean build of release 1.0 after the antenna stage,
+# whose route ended with the router's warning GRT-0115 and overflow on Metal5
+# in its final table). The route overflows when the router warns GRT-0115,
+# when its final table has a total overflow above 0, or when a guide carries
+# the congestion mark that the detailed router refuses.
+# The congestion report file can list gcells one track over although the
+# router counts no overflow: two builds at 4 threads (commits 8a4d259 and
+# 6ba2bf4) ended their antenna-stage route so, the second after 16 of its 100
+# iterations, with a final table of zeros, no warning and no guide marked.
+# Those gcells are printed with their extent but do not stop the stage.
 proc check_global_route {stage label output report} {
   set gcells 0
   set extent {}
@@ -151,14 +156,29 @@ proc check_global_route {stage label output report} {
     }
   }
   set warned [regexp {GRT-0115} $output]
-  if {$gcells || $congested || $warned} {
-    set where [expr {[llength $extent] ? [format " between x %.1f and %.1f um, y %.1f and %.1f um" \
-      [lindex $extent 0] [lindex $extent 2] [lindex $extent 1] [lindex $extent 3]] : ""}]
-    puts "$stage: ERROR the global route ($label) ends with overflow: $gcells gcells over capacity$where,\
-      $congested guides marked congested[expr {$warned ? ", router warning GRT-0115" : ""}]; see $report"
+  # The final table's last line: Total, resource, demand, usage, then the
+  # maximum horizontal, maximum vertical and total overflow
+  set table_overflow 0
+  set tables [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $output]
+  foreach {match horizontal vertical total} $tables {
+    set table_overflow $total
+  }
+  if {[regexp {Final congestion report} $output] && ![llength $tables]} {
+    error "$stage: the global route ($label) printed a final congestion report that was not parsed"
+  }
+  set where [expr {[llength $extent] ? [format " between x %.1f and %.1f um, y %.1f and %.1f um" \
+    [lindex $extent 0] [lindex $extent 2] [lindex $extent 1] [lindex $extent 3]] : ""}]
+  if {$warned || $table_overflow > 0 || $congested} {
+    puts "$stage: ERROR the global route ($label) ends with overflow: total $table_overflow in the final table,\
+      $congested guides marked congested[expr {$warned ? ", router warning GRT-0115" : ""}];\
+      the congestion report lists $gcells gcells$where; see $report"
     error "$stage: the global route ($label) ends with overflow"
   }
-  puts "$stage: the global route ($label) ends without overflow"
+  if {$gcells} {
+    puts "$stage: the global route ($label) ends without overflow; its congestion report lists $gcells gcells one track over$where after layer assignment ($report)"
+  } else {
+    puts "$stage: the global route ($label) ends without overflow"
+  }
 }
 
 # Route globally, or finish an incremental route, and check for overflow
