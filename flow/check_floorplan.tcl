@@ -41,6 +41,8 @@ proc utilization {block} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Fill cells aside, which fill every free site of a final database
+    if {[string match sg13g2_fill_* [$master getName]]} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   return [expr {100.0 * $area / [[$block getCoreArea] area]}]
@@ -54,7 +56,7 @@ set block [open_block $placed_file]
 set tech [[$block getDataBase] getTech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-puts [format "check_floorplan: placed utilization %.1f%%, for information" [utilization $block]]
+puts [format "check_floorplan: placed utilization %.1f%% (fill cells aside), for information" [utilization $block]]
 
 # Outline figures
 # The die, the core, each memory's place and orientation and the pin spans
