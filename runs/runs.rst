@@ -319,3 +319,23 @@ report at placement. The records beside this file give the cause and fix.
      - clean
      - 1,147,130 (east: 1,149,410; the command's cell_area_um2)
      - 2026-12-26-clean-run2.rst
+   * - build D: make signoff in a fresh clone of commit 8a4d259, 12 threads
+     - 2e698b3
+     - stopped in the second eco round (fault of the eco script); continued by hand to GDS, the east ECO and a sign-off command run on the base
+     - +0.085 (flow's final stage, after the hand continuation)
+     - 0
+     - +0.049 (flow's final stage)
+     - 0 in every global route (131 in the placement stage's estimate)
+     - see the record
+     - not reported
+     - 2026-12-26-stack-channel.rst
+   * - builds B and B': make route in fresh clones of commits 8a4d259 and 6ba2bf4, 4 threads
+     - 2e698b3
+     - antenna stage, stopped by the project's overflow check on the report file; B' continued by hand into detailed routing
+     - +0.079 and +0.044 (global routing stage)
+     - 0
+     - +0.038 and +0.029 (global routing stage)
+     - 0 in the router's tables
+     - not reached
+     - not reported
+     - 2026-12-26-stack-channel.rst
