@@ -237,5 +237,5 @@ Build B', from its global routing stage's database, with the antenna and
 routing scripts and the check of e7e26b8, at 4 threads: the antenna stage's
 first route printed the report's two gcells and went on, the antenna
 repair's reroutes ended without overflow, and the detailed router read the
-guides without DRT-0352 and was in its track assignment when this record was
-written; its end is not recorded.
+guides without DRT-0352 (its log had reached the setup of its guide regions,
+``DRT-0036``, when this record was written); its end is not recorded.
