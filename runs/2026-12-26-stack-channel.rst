@@ -68,9 +68,6 @@ Commit 6ba2bf4: a budget of 100 congestion iterations in place of 30 for the
 full global routes (see the builds below), and ``make signoff`` runs the two
 revisions' sign-off one after the other instead of side by side.
 
-Builds
-------
-
 Commits after them: 954a473 (the second eco round finds a capacitance
 violator whose name has bus-bit brackets), fd5d49c (the east revision's
 floorplan check takes the east edge as the symbol span of the outline) and
