@@ -27,6 +27,8 @@ proc gate_areas {} {
 # Only these cells: join_acs_region in a filled design also takes in the
 # fill cells inside the region, and those across its edge then fail the
 # placement check (DPL-0033 in the east ECO's first trial, 427 cells).
+# As there, only a cell wholly inside the region joins (inside_region_box in
+# flow/settings.tcl).
 proc join_acs_group {insts} {
   set block [ord::get_db_block]
   set region [$block findRegion acs_array]
@@ -37,8 +39,7 @@ proc join_acs_group {insts} {
     if {[$inst getGroup] ne "NULL"} {
       continue
     }
-    lassign [$inst getLocation] x y
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+    if {[inside_region_box $inst $box]} {
       $group addInst $inst
       incr joined
     }

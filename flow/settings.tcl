@@ -89,10 +89,27 @@ proc unit_instances {pattern} {
   return $found
 }
 
+# Whether a cell lies wholly inside the box of a region
+# The ACS region's top edge lies 0.224 um above the bottom of a row, so a
+# cell in that row has its origin inside the region and its body across the
+# edge. A member of the region's group must lie wholly inside it: build E
+# (make signoff of commit f1e215d) stopped at the eco stage's placement
+# check (DPL-0033, "Region placement check failed") on ANTENNA_81, a diode
+# that the antenna repair had put in that row at x 1,312.32 um, outside the
+# group and legal so; the eco stage's join took it in by its origin while it
+# stayed locked in place. check_placement passed on the same database with
+# the diode out of the group.
+proc inside_region_box {inst box} {
+  set cell [$inst getBBox]
+  return [expr {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] \
+    && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]}]
+}
+
 # Let new cells inside the ACS region join its group
 # Repair buffers join no group, and the legalizer moves a cell that is not a
 # member out of the region. On placement run 4 it moved 653 repair buffers by
 # up to 320 um, which took the repaired worst slack from -0.14 to -3.78 ns.
+# Only a cell wholly inside the region joins; one across its edge stays out.
 proc join_acs_region {} {
   set block [ord::get_db_block]
   set region [$block findRegion acs_array]
@@ -103,8 +120,7 @@ proc join_acs_region {} {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
       continue
     }
-    lassign [$inst getLocation] x y
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+    if {[inside_region_box $inst $box]} {
       $group addInst $inst
       incr joined
     }
