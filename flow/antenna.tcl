@@ -24,11 +24,12 @@ route_globally antenna first $reports/congestion.rpt -congestion_iterations 100 
 # Repair antennas
 # Each round reroutes the nets that took a diode or a jumper, and the stage
 # stops if the reroutes bring back overflow.
-# The router keeps the report file of the first route, so that report is
-# removed first and read again after the repair.
-file delete -force $reports/congestion.rpt
+# The reroutes write their congestion report to the name that route_globally
+# leaves the router (congestion_later.rpt, see flow/settings.tcl), so that
+# report is removed first and read after the repair.
+file delete -force $::congestion_later_report
 tee -variable repair {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20}
-check_global_route antenna "after the antenna repair" $repair $reports/congestion.rpt
+check_global_route antenna "after the antenna repair" $repair $::congestion_later_report
 tee -quiet -variable antennas {check_antennas}
 puts $antennas
 

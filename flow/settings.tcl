@@ -198,8 +198,21 @@ proc check_global_route {stage label output report} {
 }
 
 # Route globally, or finish an incremental route, and check for overflow
+# The router keeps the report's name as a pointer into the Tcl string that
+# the call passed, and a later route inside repair_antennas or
+# global_route -start_incremental writes its congestion report under that
+# pointer after the string is freed: build E's eco stage left four reports
+# in the checkout's folder under names made of freed memory ("\001",
+# "sg13g2_sdfrbpq_1", "_0c1c6d575b550000_p_odb__dbBox"). After each call the
+# router points at a name held for the whole session instead, beside the
+# report (congestion_later.rpt), so that those reports land in the stage's
+# folder.
 proc route_globally {stage label report args} {
   file delete -force $report
   tee -variable output [list global_route {*}$args -allow_congestion -congestion_report_file $report]
+  if {![info exists ::congestion_later_report]} {
+    set ::congestion_later_report [file normalize [file join [file dirname $report] congestion_later.rpt]]
+  }
+  grt::set_congestion_report_file $::congestion_later_report
   check_global_route $stage $label $output $report
 }
