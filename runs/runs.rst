@@ -339,3 +339,23 @@ report at placement. The records beside this file give the cause and fix.
      - not reached
      - not reported
      - 2026-12-26-stack-channel.rst
+   * - build E: make signoff in a fresh clone of commit f1e215d, 11 threads
+     - 2e698b3
+     - stopped at the first eco round's placement check (DPL-0033, a diode joined to the ACS group across its edge)
+     - +0.077 (before the first eco round)
+     - 0
+     - -0.027 (before the first eco round)
+     - 0 in every global route
+     - 0 markers after detailed routing
+     - not reported
+     - 2026-12-26-build-e.rst
+   * - build F: make route in a fresh clone of commit f1e215d, 4 threads
+     - 2e698b3
+     - detailed route
+     - +0.074 (global routing stage)
+     - 0
+     - -0.044 (global routing stage)
+     - 0 in every global route
+     - 0 markers after detailed routing
+     - not reported
+     - 2026-12-26-build-e.rst
