@@ -159,3 +159,8 @@ edge, from the guides), beside the figures of
      - 1,512
      - 25
      - 74
+
+``runs/2026-12-26-build-e-antenna81.png`` shows ``eco_illegal.odb`` from
+x 1,296 to 1,330 um and y 770 to 796 um, written by ``save_image`` without a
+display: the ACS region is the shaded area below, and ``ANTENNA_81`` stands
+in the row that crosses its top edge.
