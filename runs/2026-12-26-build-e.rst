@@ -164,3 +164,61 @@ edge, from the guides), beside the figures of
 x 1,296 to 1,330 um and y 770 to 796 um, written by ``save_image`` without a
 display: the ACS region is the shaded area below, and ``ANTENNA_81`` stands
 in the row that crosses its top edge.
+
+Continuation of build E with the fix
+------------------------------------
+
+To try commit 3ba736e on the same routes before a deciding run, build E's
+clone was brought to 3ba736e and its ``make signoff`` run again with the
+routed database kept (``make signoff -o build/flow/route/route.odb
+SIGNOFF_ARGS="-j 11" NUM_THREADS=11``, at 16:34). This is not an
+uninterrupted build and not a sign-off of any commit. The route
+database is build E's; every stage from the eco stage on ran again:
+
+- eco round 1: the same repairs as in build E (84 hold buffers, 10 nets split
+  for their diodes, rounds leaving 8, 1 and 0 antenna violations), and the
+  placement check passed; the stage took 64 minutes.
+- eco round 2: before it WNS +0.072 ns, TNS 0, worst hold +0.038 ns, 1 slew
+  and 8 capacitance violators; 8 drivers upsized (0 capacitance violators
+  left), 9 hold buffers, rounds leaving 4 and 0 antenna violations; 51
+  minutes.
+- final stage: WNS +0.055 ns, TNS 0, worst hold **-0.008 ns** with extracted
+  parasitics, on one path at the fast corner, ``u_list.decision_din[299]_reg``
+  through two placement buffers to ``u_decision4.u_macro/A_DIN[43]`` (the
+  memory's clock 0.270 ns later than the register's, hold time 0.344 ns);
+  the second round repaired hold to a margin of 0.05 ns on its own
+  estimate. The GDS was written.
+- The east ECO then started on it; the checkout's folder again took the
+  router's congestion reports under names of freed memory (this clone's
+  flow is from before 6fcd4cb).
+- The east ECO ended (its final stage read the same WNS +0.055 ns and hold
+  -0.008 ns). The sign-off command had begun on the base, and the project's
+  scan shift script beside it had begun to rebuild from placement (the
+  ``-o`` of the outer make does not reach that inner make), when the
+  session's runs were stopped at about 19:00; neither has a result.
+- ``signoff run signoff/chindwin_pbch.toml --only timing -j 2`` on the
+  continuation's base (its own ``--out``): SIGNOFF FAIL. slack 39 of 39
+  passed (setup +0.232 ns, hold +0.020 ns: the command's one-corner view
+  does not see the flow's -0.008 ns), parasitics, corners, constrained,
+  clocks, exceptions and sdc passed; **electrical failed** (17 of 19)::
+
+     fail slew/func/slow_1p08V_125C: 1 pins over; worst u_decision2.u_macro/A_DIN[49] 0.6427 ns (at most 0.5952)
+     fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_decision2.u_macro/A_DIN[49] 0.6427 ns (at most 0.5952)
+
+  The pin's net is driven by ``hold33983``, a ``sg13g2_dlygate4sd3_1`` that
+  the repair stage's hold repair placed at x 1,317.1 um, y 94.5 um, 383 um
+  east of the memory pin at x 934.6 um; the flow's own electrical reports
+  list the same pin at 0.64 ns against 0.60 ns before the first eco round,
+  before the second and at the final stage. The eco rounds upsize drivers
+  over their capacitance limit only, and the delay cell has no stronger
+  size, so nothing repaired it. This fault would have failed build E's
+  sign-off too.
+
+Build G, a fresh clone of commit 6fcd4cb, ``make route NUM_THREADS=4``
+beside the continuation from 16:41: placement the same (WNS -0.016 ns,
+50.1%); global routing stage 27 of 100 iterations, WNS +0.083 ns, TNS 0,
+hold +0.045 ns, every route without overflow; antenna stage 21 of 100
+iterations, two gcells in the report file (x 2,095.2 to 2,116.8 um,
+y 806.4 to 813.6 um), 54 nets with diodes, 10 over 8 loads, no overflow
+after the repair; detailed routing had begun when the runs were stopped. No
+file appeared in its checkout's folder.
