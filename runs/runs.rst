@@ -359,3 +359,23 @@ report at placement. The records beside this file give the cause and fix.
      - 0 markers after detailed routing
      - not reported
      - 2026-12-26-build-e.rst
+   * - continuation of build E with commit 3ba736e from its routed database (not an uninterrupted build)
+     - 2e698b3
+     - GDS of both revisions; ``signoff --only timing`` on the base: electrical failed (one memory input's slew)
+     - +0.055 (flow's final stage); +0.232 (the command's timing)
+     - 0
+     - -0.008 (flow's final stage); +0.020 (the command's timing)
+     - 0 in every global route
+     - not run
+     - not reported
+     - 2026-12-26-build-e.rst
+   * - build G: make route in a fresh clone of commit 6fcd4cb, 4 threads (stopped in detailed routing)
+     - 2e698b3
+     - detailed route begun
+     - +0.083 (global routing stage)
+     - 0
+     - +0.045 (global routing stage)
+     - 0 in every global route
+     - not reached
+     - not reported
+     - 2026-12-26-build-e.rst
