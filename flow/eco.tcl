@@ -496,6 +496,84 @@ proc upsize_overloaded_drivers {} {
   puts "eco: [sta::max_capacitance_violation_count] capacitance violators left after $resized upsizings"
 }
 
+# Loads that stay over their slew limit
+# In the continuation of build E (commit 3ba736e) a hold buffer of the repair
+# stage, hold33983 (sg13g2_dlygate4sd3_1, which has no larger size), drove
+# 383 um of wire to u_decision2.u_macro/A_DIN[49]: 0.64 ns of slew against the
+# memory pin's 0.60 ns at the slow corner on extracted parasitics, before and
+# after both eco rounds, since repair_design left the net as it was. Each
+# input pin still over its limit after repair_design gets a sg13g2_buf_4
+# beside it, driving that pin alone; the wire then ends on the buffer's input,
+# whose limit is the standard cells'. An output pin over its limit is left to
+# repair_design and reported.
+proc buffer_slow_loads {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set expected [sta::max_slew_violation_count]
+  set buffers {}
+  if {$expected == 0} {
+    puts "eco: no pin over its slew limit after repair_design"
+    return $buffers
+  }
+  tee -quiet -variable report {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst pin]} {
+      lappend pins [list $inst $pin]
+    }
+  }
+  if {[llength $pins] != $expected} {
+    error "eco: read [llength $pins] slew violators from report_check_types, where OpenSTA counts $expected"
+  }
+  foreach entry $pins {
+    lassign $entry name term
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no cell $name for a slew violator"
+    }
+    set iterm [$inst findITerm $term]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $term on $name for a slew violator"
+    }
+    if {[$iterm isOutputSignal]} {
+      puts "eco: output $name/$term over its slew limit is left to repair_design"
+      continue
+    }
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set pin [sta::find_pin "$name/$term"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: OpenSTA finds no pin $name/$term"
+    }
+    # With one load pin insert_buffer takes the net from the pin, and it
+    # may number the name that it is given: the buffer is found as the new
+    # driver of the pin's net.
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
+      -buffer_name "slew_buffer_[incr ::slew_buffers]"
+    set buffer "NULL"
+    set new_net [$iterm getNet]
+    if {$new_net ne "NULL" && $new_net ne $net} {
+      foreach other [$new_net getITerms] {
+        if {[$other isOutputSignal]} {
+          set buffer [$other getInst]
+        }
+      }
+    }
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne "sg13g2_buf_4"} {
+      error "eco: insert_buffer put no sg13g2_buf_4 before $name/$term"
+    }
+    lappend buffers $buffer
+    puts [format "eco: %s/%s over its slew limit gets %s at (%.1f, %.1f) um" $name $term [$buffer getName] $x $y]
+  }
+  puts "eco: [llength $buffers] buffers beside loads over their slew limit, [sta::max_slew_violation_count] slew violators left"
+  return $buffers
+}
+
 # Repair
 # The fill comes out so that new and resized cells find room; the global
 # router follows the edits incrementally. Design repair runs with scan_en and
@@ -523,6 +601,7 @@ set_case_analysis 0 $test_ports
 if {$from ne "route"} {
   upsize_overloaded_drivers
 }
+buffer_slow_loads
 repair_timing -setup -setup_margin 0.05 -max_utilization 75 -repair_tns 100 -max_iterations 400
 unset_case_analysis $shift_port
 repair_timing -hold -hold_margin 0.05 -max_utilization 75
