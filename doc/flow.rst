@@ -309,7 +309,12 @@ driver still over its capacitance limit by the next size of its function
 write data at up to 0.35 pF against 0.30 pF and changed nothing). It finds each
 driver by the name that OpenSTA prints, and by the same name with its bus-bit
 brackets escaped, as the database keeps them (commit 954a473; before it, the
-second round of a build of commit 8a4d259 stopped on ``u_list.read_word[309]_reg``). Where the first round left no setup,
+second round of a build of commit 8a4d259 stopped on ``u_list.read_word[309]_reg``). In both rounds, each input pin still over
+its slew limit after the design repair then gets a sg13g2_buf_4 beside it,
+driving that pin alone (``buffer_slow_loads``, commit ccdd813): in the
+continuation of build E a hold delay cell, which has no larger size, drove a
+memory input over 383 um at 0.64 ns against 0.60 ns, and repair_design left
+it (``runs/2026-12-26-slew-probe.rst``). Where the first round left no setup,
 hold, slew, capacitance, antenna or open-net miss, it writes that database
 unchanged. The final stage reads ``eco2.odb``.
 

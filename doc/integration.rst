@@ -71,8 +71,14 @@ Pins
      - as the base
      - Metal3
 
-Buses keep their bit order along each edge. The exact order and offsets are in
-the pin order file of each revision. The die is 3,269.76 um by 933.66 um.
+The spans are the outline's (``flow/outline.tcl``); in the release 1.0.1 run
+(build H, ``runs/2026-12-26-build-h.rst``) the pins stand at x = 805.9 to
+923.5 um (symbol port, base), y = 12.2 to 73.9 um (symbol port, east),
+x = 2,896.3 to 3,013.9 um (result port), x = 1,729.9 and 1,732.3 um
+(``clk_core``, ``rst_core_n``) and y = 295.7 to 373.4 um (west pins), as the
+pin order files of that run's hand-off views give them. Buses keep their bit
+order along each edge. The exact order and offsets are in the pin order file
+of each revision. The die is 3,274.08 um by 933.66 um.
 
 Clocks and resets
 -----------------
@@ -87,11 +93,11 @@ Clocks and resets
    * - ``clk_core``
      - 7.30 ns (137 MHz) in function, 40 ns in scan shift
      - south edge, channel between ``u_decision2`` and ``u_decision3``
-     - 1.992 ns (base), 1.979 ns (east); limit 2.7 ns
+     - 2.306 ns (base), 2.308 ns (east); limit 2.7 ns
    * - ``ring_clk``
      - 40 ns (25 MHz), asynchronous to ``clk_core``
      - west edge
-     - 0.915 ns (both revisions); limit 2.7 ns
+     - 0.927 ns (both revisions); limit 2.7 ns
 
 Hold ``rst_core_n`` and ``rst_ring_n`` low for at least 160 ns (4 ``ring_clk``
 periods). You can assert them together or alone at any time. Each is released
@@ -127,17 +133,19 @@ the strength of sg13g2_buf_2; outputs are timed into 20 fF.
      - 40% of the ring period
 
 The insertion delays are from ``make clock-tree`` and ``make clock-tree-east``
-on the final databases of routing 3 (flow commit 9f46e8e, extracted
-parasitics, ``runs/2026-12-25-closure.rst``).
+on the final databases of the release 1.0.1 run (build H, commit ccdd813,
+extracted parasitics, ``runs/2026-12-26-build-h.rst``).
 
 The table gives the worst slack of each port group against its budget, from
-``eco/port_paths.tcl`` on the flow's extraction of routing 3 after its second
-eco round (base, mode ``func``) and of the east ECO on it (mode ``func_east``);
-``runs/2026-12-25-east-routing3.rst`` has the base database at the east
-budgets before the ECO as well. The sign-off command's slack check passed on
-both revisions in every mode at every corner (``runs/2026-12-25-closure.rst``).
+``eco/port_paths.tcl`` on the flow's extraction of the release 1.0.1 run
+(build H, ``runs/2026-12-26-build-h.rst``): the base after its second eco
+round (mode ``func``, ``build/eco/ports/before_func.rpt``) and the east ECO
+on it (mode ``func_east``, ``build/eco/ports/after_func_east.rpt``). Before
+the ECO, the base at the east budgets read +1.804 ns (slow) and +2.759 ns
+(fast) on the stream inputs. The sign-off command's slack check passed on
+the base in every mode at every corner in that run.
 
-.. list-table:: Worst port slack in ns, routing 3
+.. list-table:: Worst port slack in ns, release 1.0.1 run (build H)
    :header-rows: 1
 
    * - ports
@@ -148,77 +156,79 @@ both revisions in every mode at every corner (``runs/2026-12-25-closure.rst``).
      - east, fast
    * - symbol inputs
      - setup
-     - 2.558
-     - 3.536
-     - 0.682
-     - 2.267
+     - 2.534
+     - 3.489
+     - 0.573
+     - 2.234
    * - symbol inputs
      - hold
-     - 0.290
-     - 0.053
-     - 1.145
-     - 0.426
+     - 0.310
+     - 0.039
+     - 1.302
+     - 0.478
    * - ``sym_ready``
      - setup
-     - 3.337
-     - 3.848
-     - 1.656
-     - 2.666
+     - 3.198
+     - 3.798
+     - 1.618
+     - 2.671
    * - ``sym_ready``
      - hold
-     - 0.657
-     - 0.223
-     - 1.489
-     - 0.624
+     - 0.767
+     - 0.261
+     - 1.509
+     - 0.614
    * - ``res_valid``, ``res_data``
      - setup
-     - 2.784
-     - 3.865
-     - 2.069
-     - 3.149
+     - 2.165
+     - 3.653
+     - 1.435
+     - 2.923
    * - ``res_valid``, ``res_data``
      - hold
-     - 0.557
-     - 0.231
-     - 0.544
-     - 0.219
+     - 0.512
+     - 0.197
+     - 0.512
+     - 0.197
    * - ``res_ready``
      - setup
-     - 0.672
-     - 3.108
-     - 0.659
-     - 3.096
+     - 0.200
+     - 2.871
+     - 0.200
+     - 2.871
    * - ``res_ready``
      - hold
-     - 1.254
-     - 0.336
-     - 1.269
-     - 0.350
+     - 1.468
+     - 0.392
+     - 1.468
+     - 0.392
    * - ring inputs
      - setup / hold
-     - 22.509 / 0.705
-     - 23.268 / 0.254
-     - 22.509 / 0.705
-     - 23.268 / 0.254
+     - 22.542 / 0.724
+     - 23.278 / 0.261
+     - 22.542 / 0.724
+     - 23.278 / 0.261
    * - ring outputs
      - setup / hold
-     - 23.081 / 0.469
-     - 23.510 / 0.155
-     - 23.081 / 0.469
-     - 23.510 / 0.155
+     - 23.125 / 0.492
+     - 23.525 / 0.164
+     - 23.125 / 0.492
+     - 23.525 / 0.164
    * - scan and test inputs
      - setup / hold
-     - 2.601 / 0.490
-     - 3.529 / 0.114
-     - 2.601 / 0.490
-     - 3.529 / 0.114
+     - 2.611 / 0.250
+     - 3.533 / 0.045
+     - 2.610 / 0.250
+     - 3.533 / 0.045
    * - scan outputs
      - setup / hold
-     - 2.858 / 0.477
-     - 3.680 / 0.154
-     - 2.857 / 0.477
-     - 3.679 / 0.154
+     - 2.589 / 0.416
+     - 3.597 / 0.133
+     - 2.587 / 0.416
+     - 3.596 / 0.133
 
+Routing 3's port figures, published with release 1.0, are in
+``runs/2026-12-25-east-routing3.rst``.
 The earlier run of the ECO on routing 2 is ``runs/2026-12-25-east.rst``.
 
 Supplies
@@ -274,21 +284,19 @@ hypothesis, and you should not use its payload.
 What is signed off
 ------------------
 
-Release 1.0 is the design and flow of commit 98d3a5d. Both revisions passed
-the sign-off command (SIGNOFF PASS) in ``make signoff`` from a clean clone,
-with the project's own scripts passing: scan shift through all eight chains
-of each revision, the four-state reset simulation, the clock-tree figures and
-the floorplan, chain, frozen and east-pin checks
-(``runs/2026-12-26-clean-run2.rst``). That run took three invocations in one
-clone, the later two after fixes to the eco script; the record says which
-stages each built. ``signoff run --release`` passed on both revisions from
-its databases.
+Release 1.0.1 is the design and flow of commit ccdd813, with the RTL of
+release 1.0 unchanged. One uninterrupted ``make signoff`` from a clean
+checkout of that commit (build H, ``runs/2026-12-26-build-h.rst``) built
+both revisions from an empty build folder and ran the sign-off command on
+each, with the project's own scripts passing: scan shift through all eight
+chains of each revision, the four-state reset simulation, the clock-tree
+figures and the floorplan, chain, frozen and east-pin checks. The port
+table, the clock figures, the pin positions and the hand-off views above are
+from that build; ``make handoff`` ran in its build folder. The README gives
+the state of every check, including the release runs, with the run that
+measured it.
 
-The port table and clock figures above, and the hand-off views, are from
-routing 3 (flow commit 9f46e8e, ``runs/2026-12-25-closure.rst``), which also
-passed the sign-off command on both revisions; they were not built again from
-the clean run's databases. The clean run's own port paths, from
-``eco/port_paths.tcl``, are at the end of ``runs/2026-12-26-clean-run2.log``;
-there the stream inputs of the east revision read +0.563 ns at the slow
-corner, against +0.682 ns on routing 3. The README gives
-the state of every check with the run that measured it.
+Release 1.0 was the design and flow of commit 98d3a5d, signed off in three
+invocations of ``make signoff`` in one clone
+(``runs/2026-12-26-clean-run2.rst``), with hand-off views and port figures
+from routing 3 (die 3,269.76 um wide).

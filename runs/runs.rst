@@ -379,3 +379,23 @@ report at placement. The records beside this file give the cause and fix.
      - not reached
      - not reported
      - 2026-12-26-build-e.rst
+   * - build H: make signoff in a fresh clone of commit ccdd813, 11 threads (release 1.0.1)
+     - 2e698b3
+     - SIGNOFF PASS on both revisions, then --release on both (see the record)
+     - +0.055 (flow's final stage); +0.228 (the command's timing, base)
+     - 0
+     - +0.047 (flow's final stage); +0.074 (the command's timing, base)
+     - 0 in every global route
+     - 0 markers after detailed routing; the command's drc passed on both revisions
+     - not reported
+     - 2026-12-26-build-h.rst
+   * - build I: make route in a fresh clone of commit ccdd813, 4 threads
+     - 2e698b3
+     - detailed route
+     - +0.038 (global routing stage)
+     - 0
+     - +0.043 (global routing stage)
+     - 0 in every global route
+     - 0 markers after detailed routing
+     - not reported
+     - 2026-12-26-build-h.rst
