@@ -133,3 +133,153 @@ covers it. The bench runs are named by their plusargs (see ``tb/README.rst``).
        a station acts only on a complete packet.
      - bench run ``test=registers`` (short and long runs) and
        ``test=reset_ring``
+
+Release 1.1 change
+------------------
+
+Release 1.1 shares the soft-bit array's accumulate paths between four lanes, gives
+each entry its own clock gate and drops the saturation (specification, section
+"Soft-bit array"), and derives the outline again. R11-1 to R11-3 were found in the
+plan of the change, before design work began. The changed specification was then
+reviewed again from the requirements and the specification alone, by reading and
+arithmetic, which gave R11-4 to R11-13. The assertion runs are ``make assertions``
+(``tests/assertions/run.py``), which runs the locked bench on the RTL and on four
+mutants and passes only if each mutant stops on its assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11-1
+     - With a stage added to the read-modify-write, the last word of an NB-IoT
+       group (ranks 46 to 49, 96 to 99 or 146 to 149) has lane 0 write entry 0,
+       1 or 2 one cycle after done. Trellis step 0 reads those entries first, so
+       every NB-IoT hypothesis decodes from a stale entry, and the CRC usually
+       still passes. Forwarding within a lane does not help, since 150 is 2
+       modulo 4 and a revisit falls to another lane.
+     - moderate
+     - The read-modify-write stays in one cycle. The specification gives the
+       order of the last request, the flag, done, step 0 and the next clear, and
+       requires any added stage to move done, the flag and the clear to the
+       write stage.
+     - assertions in ``pbch_softbits`` (each request reads its entry, which holds
+       the sum in the next cycle) and ``pbch_dematch`` (no request from two
+       cycles before the flag to the next start), in every bench run;
+       ``make assertions``: the mutant that writes each entry one cycle late with
+       done unmoved, and the one that takes the flag a cycle early, each stop on
+       their assertion in ``test=nbiot_offsets``
+   * - R11-2
+     - Frozen at release 1.0's die, the block starts at about 42% utilization
+       against the required 47%, so the utilization check fails or the target is
+       dropped.
+     - moderate
+     - The outline is derived again at release 1.1's RTL freeze at 47% and
+       3.5:1 and stated as figures (``flow/outline.tcl``).
+     - floorplan check of utilization, outline figures and pin sides on the
+       placed design (``make check-floorplan``, in CI); the outline goal at
+       sign-off, once the limits carry the new figures
+   * - R11-3
+     - No entry can pass 112 in magnitude, so the lanes' saturation never acts,
+       its mutants survive, and it adds about 0.6 ns to the one-cycle loop.
+     - minor
+     - A plain 8-bit add, the bound in the specification, and an assertion on
+       every lane's sum.
+     - the bound assertion in every bench run; ``make assertions``: the mutant
+       whose dematcher never clears the array stops on it in ``test=masks``;
+       model test of the bound
+   * - R11-4
+     - The specification kept the no-signal flag in the dematcher only. If the
+       result port stalls long enough for the dematch of h+2 to finish before
+       the list unit starts h+1, h+1 would report h+2's flag.
+     - major in the text; the RTL already stages the flag
+     - The specification now states that the flag and the TTI bit travel with
+       their hypothesis through the sequencer.
+     - bench run ``test=backpressure`` compares every result under result-port
+       stalls; a directed case with alternating empty hypotheses and a
+       2,000-cycle stall is not in the locked bench (open)
+   * - R11-5
+     - "The last read in cycle c" is undefined when words outside the group
+       follow it, since the walk steps through every word of the TTI.
+     - moderate
+     - ``c`` is the cycle of the TTI's last word; words outside the group send
+       no request; the last request comes by ``c+3``.
+     - the dematcher's assertion in every run, bench runs ``test=nbiot_offsets``
+       and ``test=ltem_offsets`` (a window at every segment offset)
+   * - R11-6
+     - The clock of the all-zero test registers was not stated. Behind a gate
+       opened only by writes, they would sample the entries before the last
+       write and freeze.
+     - moderate
+     - The 15 group registers and the flag are on the free-running clock, as the
+       RTL has them; the specification says so.
+     - bench run ``test=masks`` (``nosignal`` case); the dematcher's assertion
+       on the flag's timing
+   * - R11-7
+     - A core reset's effect on the entries, the zero test and the request
+       registers was not stated.
+     - moderate
+     - A core reset sets every entry to 0 and the flag to 1; the reset table
+       says so.
+     - bench runs ``test=reset_core`` (two seeds) and ``test=reset_both``;
+       ``make reset-check`` (four-state)
+   * - R11-8
+     - How a clear makes every entry 0 was not given; a clear that left entries
+       120 to 149 alone in LTE-M would keep an NB-IoT search's sums and the flag
+       would never rise.
+     - minor
+     - A clear opens all 150 gates in either mode and forces every lane's sum
+       to 0.
+     - assertion that every entry is 0 after a clear, in every run;
+       ``make assertions``: the mutant whose entries ignore the clear stops on
+       it in ``test=masks``
+   * - R11-9
+     - The read port's latency and the clear's place against the Viterbi
+       decoder's last read were not defined, and the order assertions did not
+       cover the start and clear cycles.
+     - minor
+     - The read port registers the step's entries, valid one cycle later; an
+       assertion forbids a clear and a request in one cycle.
+     - that assertion in every run; the bench's comparison of every result
+   * - R11-10
+     - One bound of 112 lets a missed clear pass in NB-IoT, whose entries stay
+       within 77.
+     - minor
+     - The bound assertion uses 77 in NB-IoT and 112 in LTE-M.
+     - the bound assertion in every run
+   * - R11-11
+     - The specification left out the lanes' mode select, the three-input write
+       selects of 60 entries, the 150 gates and the zero-test registers.
+     - minor
+     - The counts are in section "Accumulate lanes".
+     - synthesis report per unit (``build/flow/synth/units.rpt``)
+   * - R11-12
+     - The path from ``scan_en`` to the test enables of the 150 new gates, and
+       its fall before a capture edge, is timed in no mode, as for every other
+       gate of the block.
+     - minor
+     - No change.
+     - scan shift simulation through every chain on the final netlist
+       (``make scan-shift``, at the next full run); capture is not simulated
+       (open)
+   * - R11-13
+     - The flag catches only an exactly empty window; one weak LLR can still give
+       the all-zero word and a match.
+     - minor
+     - The specification states the limit; the function is unchanged.
+     - none; a directed case is not in the locked bench
+
+The second review also checked and found to hold: no two lanes of one cycle
+address one entry in either standard, at the wrap of the circular buffer or
+across skipped segments; the last NB-IoT word's entries and the cycle count to
+step 0 (four cycles after the entries are final); the clear two cycles before the
+first request; scan shift through the entry gates; the count of LLRs per entry in
+every group size (16 in LTE-M, 11 or 10 in NB-IoT); each lane's 30 and 75 ranks,
+and a writer for every entry in NB-IoT; the gate enables coming from registers of
+other gates; the cycle budgets. An off-by-one of done or the flag would show only
+in NB-IoT, where the last word writes step 0's entries, so the order mutants run
+in ``test=nbiot_offsets``.

@@ -222,8 +222,8 @@ buffer:
   ``i = y - nd`` of stream ``s``;
 - rank ``n`` is the n-th entry of the buffer that is not a dummy, in order of ``q``.
 
-The soft-bit index of rank ``n`` is ``3*i + s``. The dematcher adds each LLR to that
-entry, saturating it to [-127, 127].
+The soft-bit index of rank ``n`` is ``3*i + s``. Each LLR is added to that entry,
+as the next section describes.
 
 Flag for an empty window
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,7 +232,96 @@ If every soft-bit entry is 0 after the walk, the hypothesis is flagged as having
 signal. All path metrics then stay equal, the traceback returns the all-zero word,
 and an all-zero payload with the one-port mask passes its CRC. The list unit
 therefore reports no match for a flagged hypothesis, whatever the CRC gives. A real
-all-zero MIB is still found, because its soft bits are not 0.
+all-zero MIB is still found, because its soft bits are not 0. The flag and the TTI bit
+travel with their hypothesis: the sequencer takes them at the dematcher's done and
+copies them when the Viterbi decoder starts that hypothesis and again when the list
+unit starts it, so a later dematch never overwrites them, however long the result
+port stalls. Only an exactly empty window is flagged. A window whose only
+signal is one weak LLR can still decode to the all-zero word and match.
+
+Soft-bit array
+--------------
+
+The array holds 150 signed 8-bit entries, one for each coded bit of the longer code
+block, in trellis order. The dematcher clears it in the cycle after the start of each
+hypothesis and then sends four LLRs a cycle, each with its rank and an enable. The
+read port registers the three entries of the trellis step that the Viterbi decoder
+addresses, so they are valid one cycle later. A core reset sets every entry to 0.
+
+Accumulate lanes
+~~~~~~~~~~~~~~~~
+
+LLR ``p`` of a cycle (p = 0 to 3) is position ``4w + p`` of the walk and goes to
+lane ``p``. The four positions of a cycle are four consecutive ranks, so they always
+address four different entries, and no two lanes write one entry in the same cycle.
+Because 3K is 120 in LTE-M, lane ``p`` there sees only the ranks ``p, p+4, ...``
+(30 ranks). In NB-IoT 3K is 150, which is 2 modulo 4, so lane ``p`` sees the ranks
+of the parity of ``p`` (75 ranks). Each lane reads its entry through a select over
+its own ranks in the current mode, built from 4:1 select cells, adds its LLR and
+writes the sum back in the request's cycle. The map from rank to entry (previous
+section) is the wiring of those selects and of the write decoders. A lane's two
+selects cover 90 different entries, since 15 of its 30 LTE-M entries are also among
+its 75 NB-IoT entries, and a 2:1 select by mode follows them.
+
+The select reads one cycle early: the dematcher gives the ranks of the next cycle's
+requests, and each lane registers its entry's value. The request's cycle then holds
+only the add, the write select and the write. The early value is the entry's value
+in the request's cycle, because one entry is revisited only 3K/4 cycles later (30 in
+LTE-M, 37 or 38 in NB-IoT) and the clear lands at least three cycles before the
+first request. With the select inside the one-cycle loop, the first placement of the
+change missed setup by 1.56 ns on these paths (the rank registers through the
+select, the add and the write select, about 7.8 ns of 7.08), so the read moved
+ahead. It costs no cycle, and the write still lands where the request is, so done,
+the flag and the clear keep their cycles.
+
+An entry is written by the lane that addresses it: one lane in LTE-M and one of two
+lanes in NB-IoT. For 60 entries the LTE-M lane is neither of the NB-IoT pair, so
+their write select has three inputs; the other 90 entries have two. Each entry has
+its own clock gate (the clock-gate wrapper, 150 gates of 8 loads), enabled by a
+clear or by a write to that entry, so a cycle clocks only the entries it changes and
+no entry needs a hold select. A clear opens all 150 gates in either mode and forces
+every lane's sum to 0, so every entry loads 0, the entries 120 to 149 that LTE-M
+never writes included. The 15 group registers and the flag of the all-zero test are
+on the free-running clock.
+
+Bound without saturation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry takes at most ``ceil(E / 3K)`` LLRs of one hypothesis: 16 in LTE-M
+(1,920 / 120) and 11 in NB-IoT (1,600 / 150). Each LLR lies in [-7, 7], so an entry
+stays within [-112, 112] in LTE-M and [-77, 77] in NB-IoT, and the plain 8-bit add
+never overflows. The array has no saturation logic. An assertion checks every lane's
+sum against the bound of the current mode, and the reference model raises an error
+on a sum outside [-112, 112].
+
+Order of the last writes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request in cycle ``t`` is in its entry in cycle ``t+1``. The walk steps through
+every word of the TTI, one a cycle, and words outside the group send no request. Let
+``c`` be the cycle of the TTI's last word. A request for a word follows its read by
+three cycles (the read latency and the LLR register), so the last request comes in
+cycle ``c+3`` at the latest, and the entry holds the sum in cycle ``c+4``. The
+all-zero test of the entries is registered twice (15 groups of ten entries, then
+the flag), so the flag is valid in cycle ``c+6``, where the dematcher takes it as the
+no-signal flag. Done follows in cycle ``c+7``. Trellis step 0 is read only after done,
+and the next clear only after the Viterbi decoder has finished reading the array
+(section "Search"). No request comes between done and the next start.
+
+Assertions hold this order in every simulation. The array checks that each request's
+early read equals the entry of its rank in the request's cycle, that the entry holds
+the sum in the next cycle, that a
+clear and a request never share a cycle and that every entry is 0 after a clear. The
+dematcher checks that no request comes in the two cycles before the flag is taken,
+nor from then until the next start.
+
+If a stage is ever added to the read-modify-write, done, the all-zero flag and the
+next clear must be taken from the write stage, and each stage may cost one cycle a
+hypothesis. Otherwise, in NB-IoT, every group ends with the word of ranks 46 to
+49, 96 to 99 or 146 to 149, whose lane 0 writes entry 0, 1 or 2, the entries that
+trellis step 0 reads first, and each hypothesis would decode from a stale entry. A
+revisit of one entry comes 3K/4 cycles later (30 in LTE-M, 37 or 38 in NB-IoT), so
+no forwarding is needed below 30 stages.
 
 Viterbi decoder
 ---------------
@@ -460,8 +549,9 @@ each reset synchronizer passes its reset input straight through.
      - the other domain
    * - rst_core_n
      - aborts the search, empties every pipeline, clears the port slices
-       (``sym_ready`` and ``res_valid`` low) and the phase; soft-buffer and
-       decision contents are kept but are not valid
+       (``sym_ready`` and ``res_valid`` low) and the phase, and sets every soft-bit
+       entry to 0 and the all-zero flag to 1; soft-buffer and decision contents
+       are kept but are not valid
      - the ring station drops a pending start, shows the core in reset in STATUS
        and refuses writes of CTRL, CONFIG and CELL_ID with the error bit
    * - rst_ring_n
@@ -535,10 +625,11 @@ Units
        arbitration
    * - u_dematch
      - pbch_dematch, pbch_gold
-     - soft-buffer reads, LLRs, descrambling, rank-to-index map, no-signal flag
+     - soft-buffer reads, LLRs, descrambling, ranks, no-signal flag
    * - u_softbits
      - pbch_softbits
-     - 150 entries of 8 bits, 4 accumulate ports, 3 read ports
+     - 150 entries of 8 bits, four accumulate lanes with the rank-to-entry map,
+       a read port of three entries
    * - u_viterbi
      - pbch_viterbi, pbch_bmu, pbch_acs
      - branch metrics, ACS_UNITS add-compare-select units, passes, decision writes,
@@ -571,70 +662,87 @@ Floorplan
 
 The die is a 3.5:1 rectangle between the demodulator (south) and the protocol
 MCU (north). The core is sized for 47% utilization, counting all instance area
-with the macros over the core area. Up to release 1.0 the floorplan script
-derived every size from the synthesized netlist on every run, so the die moved
-between builds of the same RTL (3,269.76 um wide in routing 3, 3,274.08 um in
-the run that signed off release 1.0). From release 1.0.1 the outline is fixed
-as figures (``flow/outline.tcl``, table "Outline" below): release 1.0's die,
-core, memory places and pin spans, derived once as below from its netlist
-(1,393,201 um2 of instances, 47.0% of the core). The floorplan check holds the
-placed and the final design to these figures to the database unit and reports
-the utilization; a change of the netlist's area shows as a utilization outside
-47% +- 3, not as a new outline.
+with the macros over the core area. The outline is derived once, at an RTL freeze,
+from the synthesized netlist after scan replacement, synthesis buffers removed and
+tie cells split (the instance area that the floorplan stage prints), and is then
+fixed as figures in ``flow/outline.tcl``. The floorplan check holds the placed and
+the final design to these figures to the database unit and reports the utilization,
+so a change of the netlist's area shows as a utilization outside 47% +- 3, not as a
+new outline. Release 1.1's figures come from its frozen netlist. Release 1.0 and
+1.0.1 had a die of 3,274.08 um by 933.66 um (3.057 mm2) for 1,393,201 um2 of
+instances.
 
-The derivation, as first made on placement runs 4 and 5:
-
-.. list-table:: Derived sizes
+.. list-table:: Derived sizes (release 1.1)
    :header-rows: 1
 
    * - quantity
      - value
      - derivation
    * - instance area
-     - 1,386,158 um2
-     - 0.947 mm2 of cells (with tie cells) and 0.439 mm2 of macros
+     - 1,298,794 um2
+     - 0.860 mm2 of cells and 0.439 mm2 of memories (two of 93,180.5 um2, five
+       of 50,489.1 um2)
+   * - core area
+     - 2.764 mm2
+     - 1,298,794 / 0.47
    * - core
-     - 3,237.6 um by 911.0 um
-     - 1,386,158 / 0.47 = 2.949 mm2 at an aspect of 3.5, on the row grid
+     - 3,137.76 um by 880.74 um
+     - a die of 3.5:1 with the margins below gives a core 878.8 um high, which
+       rounds to 233 rows of 3.78 um; the width for 47% is 3,137.6 um, which
+       rounds to 6,537 sites of 0.48 um (47.00%)
    * - die
-     - 3,257.8 um by 933.7 um
-     - core plus a margin of about 10 um, aspect 3.489
+     - 3,157.92 um by 903.42 um, 2.853 mm2
+     - core plus 10.08 um east and west and 11.34 um north and south, aspect 3.496
    * - north and south rows
-     - 118.8 um (soft buffers) and 64.4 um (decision macros)
-     - macro heights, flush with the core edge
+     - 118.78 um (soft buffers) and 64.36 um (decision memories)
+     - memory heights, flush with the core edges
    * - band between the rows
-     - about 670 um (west), 780 um (middle), 660 um (under the stack)
+     - 643.2 um (west), 752.0 um (middle), 627.7 um (under the stack)
      - core height less the rows, and the 60 um channel of the stack
+   * - east end
+     - 160 um past ``u_decision0``, ``u_decision4`` and ``u_decision3``
+     - room for the 50 result pins and the stack channel's east mouth
+   * - channels between memories
+     - north 312.2 um and 312.2 um; south 140.0 um and 484.3 um
+     - the rest of each row's width, the south channels holding the symbol
+       pins and the clock pins
    * - ACS region
-     - 1,000 um by 560 um (plan); 1,000 um by 631 um as built
-     - the plan's size; the array has about 0.16 mm2 of cells, and with its
-       metric registers and selects, which the built region also holds,
-       0.32 mm2
+     - 1,000 um by 631.7 um, centred between ``u_decision1`` and ``u_decision2``
+     - about three times the array's cell area, grown north and south until its
+       members fill at most half of it (``flow/floorplan.tcl``)
 
-.. list-table:: Outline (release 1.0, fixed from release 1.0.1; um)
+In release 1.0.1 the east end past the stack held almost no logic over 380 um:
+the placer keeps the list unit under ``u_decision0`` and beside the stack, and
+only the routes that leave the stack channel eastward and the result pins used the
+strip. Release 1.1 gives it no spare width. The stack and ``u_decision3`` stand
+160 um from the core's east edge, which holds the result pins and keeps an east
+mouth for the channel, whose west mouth carried the worst horizontal gcell edges
+in release 1.0.1. The width saved goes to the channels between the memories.
+
+.. list-table:: Outline (release 1.1; um)
    :header-rows: 1
 
    * - item
      - figures
    * - die
-     - 0 0 to 3,274.08 933.66 (aspect 3.507)
+     - 0 0 to 3,157.92 903.42 (aspect 3.496)
    * - core
-     - 10.08 11.34 to 3,264.00 922.32 (margins 10.08 um east and west, 11.34 um
+     - 10.08 11.34 to 3,147.84 892.08 (margins 10.08 um east and west, 11.34 um
        north and south, on the site and row grid)
    * - north row, R0
-     - u_softbuf0 at 10.08 803.54; u_decision1 at 1,054.68 857.96;
-       u_decision4 at 2,099.28 857.96; u_decision0 at 2,099.28 733.60
+     - u_softbuf0 at 10.08 773.30; u_decision1 at 1,106.72 827.72;
+       u_decision4 at 2,203.36 827.72; u_decision0 at 2,203.36 703.36
    * - south row, MX
      - u_softbuf1 at 10.08 11.34; u_decision2 at 934.56 11.34;
-       u_decision3 at 2,099.28 11.34
+       u_decision3 at 2,203.36 11.34
    * - pins
      - sym_* bottom 804.56 to 924.56; clk_core, rst_core_n bottom 1,729.04 to
-       2,089.28; res_* top 2,893.76 to 3,254.00; ring, scan and test ports left
-       140.12 to 793.54
+       2,089.28; res_* top 2,997.84 to 3,137.76; ring, scan and test ports left
+       140.12 to 763.30
 
-The channel of the stack, between ``u_decision4`` and ``u_decision0`` (x 2,099.28
-to 2,883.76 um, y 797.96 to 857.96 um), has about 40 um of rows inside the
-macros' halos, and every route of ``u_decision4``'s pins leaves through it.
+The channel of the stack, between ``u_decision4`` and ``u_decision0`` (x 2,203.36
+to 2,987.84 um, y 767.72 to 827.72 um in release 1.1), has about 40 um of rows
+inside the macros' halos, and every route of ``u_decision4``'s pins leaves through it.
 In the run that signed off release 1.0, its whole rows (29,650 um2) were 80%
 full after the global routing stage, 15,200 um2 of that with list-unit cells
 other than its read selects (its CRC, payload and slot registers), and the
@@ -671,7 +779,7 @@ with a logic channel between them for its write registers.
    * - south edge, MX
      - u_softbuf1, then the symbol pins
      - u_decision2
-     - u_decision3, then a free corner
+     - u_decision3, then the 160 um east end
 
 .. list-table:: Pins
    :header-rows: 1
@@ -681,7 +789,7 @@ with a logic channel between them for its write registers.
    * - sym_*
      - south, between u_softbuf1 and u_decision2, in the western third
    * - res_*
-     - north, in the free north-east corner
+     - north, over the 160 um east end past the stack
    * - ring_*, rst_ring_n, ring_clk, scan_*, test_mode
      - west, between the two soft buffers
    * - clk_core, rst_core_n
