@@ -6,7 +6,7 @@ CONFIG := signoff/chindwin_pbch.toml
 NUM_THREADS ?= 4
 export NUM_THREADS
 
-.PHONY: all model-test cases cases-check bench reset-check scan-shift clock-tree scan-shift-east clock-tree-east power-sources handoff early check-floorplan check-final ci signoff clean
+.PHONY: all model-test cases cases-check bench assertions reset-check scan-shift clock-tree scan-shift-east clock-tree-east power-sources handoff early check-floorplan check-final ci signoff clean
 
 all: flow-place
 
@@ -24,6 +24,10 @@ cases-check:
 # Bench on the RTL, its mutants and coverage, through the sign-off command
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
+
+# The RTL's assertions seen to fail on the mutants they are written for
+assertions:
+	$(PYTHON) tests/assertions/run.py
 
 # Control outputs known after each reset, in four-state simulation
 reset-check:
@@ -45,7 +49,7 @@ check-floorplan: build/flow/place/place.odb build/flow/stitch/stitch.odb
 
 # Continuous integration
 # Each step is timed, so that the log shows where the time goes.
-CI_STEPS := model-test cases-check bench reset-check flow-place stitch early check-floorplan
+CI_STEPS := model-test cases-check bench assertions reset-check flow-place stitch early check-floorplan
 ci:
 	@for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \

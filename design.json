@@ -3,6 +3,7 @@
   "files": [
     "rtl/pbch_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/select_tree.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_256x64.sv",

@@ -172,8 +172,15 @@ def rank_to_index(code_bits):
     return [3 * i + stream for stream, i in rank_entries(code_bits)]
 
 
+# An entry takes at most 16 LLRs of magnitude 7 or less, so its sum stays within 112
+SOFT_BIT_BOUND = 112
+
+
 def add_soft_bit(old, value):
-    return saturate(old + value, -127, 127)
+    total = old + value
+    if abs(total) > SOFT_BIT_BOUND:
+        raise ValueError(f"soft bit {total} leaves [-{SOFT_BIT_BOUND}, {SOFT_BIT_BOUND}]")
+    return total
 
 
 # Dematch one hypothesis

@@ -5,6 +5,8 @@ import sys
 import time
 from pathlib import Path
 
+import pytest
+
 import pbch_model as model
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -168,10 +170,24 @@ def test_llr_limits():
     assert model.llr(-32768, 0) == -7
 
 
-def test_soft_bits_saturate():
-    assert model.add_soft_bit(120, 7) == 127
-    assert model.add_soft_bit(-125, -7) == -127
-    assert model.add_soft_bit(127, -7) == 120
+def test_soft_bits_add_within_bound():
+    assert model.add_soft_bit(105, 7) == 112
+    assert model.add_soft_bit(-105, -7) == -112
+    assert model.add_soft_bit(112, -7) == 105
+    with pytest.raises(ValueError):
+        model.add_soft_bit(106, 7)
+    with pytest.raises(ValueError):
+        model.add_soft_bit(-106, -7)
+
+
+def test_soft_bit_entries_take_at_most_16_llrs():
+    for standard, most in ((model.LTEM, 16), (model.NBIOT, 11)):
+        ranks = 3 * standard.code_bits
+        adds = [0] * ranks
+        for e in range(standard.rate_matched_bits):
+            adds[e % ranks] += 1
+        assert max(adds) == most
+        assert most * 7 <= model.SOFT_BIT_BOUND
 
 
 def test_metrics_compare_wrapped():

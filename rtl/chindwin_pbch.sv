@@ -89,7 +89,8 @@ module chindwin_pbch #(
   // Soft-bit array
   logic softbits_clear;
   logic [3:0] softbits_add_en;
-  logic [3:0][7:0] softbits_add_index;
+  logic [3:0][7:0] softbits_read_rank;
+  logic [3:0][7:0] softbits_add_rank;
   logic [3:0][3:0] softbits_add_llr;
   logic softbits_all_zero;
   logic [5:0] softbits_read_step;
@@ -282,7 +283,8 @@ module chindwin_pbch #(
     .dematch_read_data(dematch_read_data),
     .softbits_clear(softbits_clear),
     .softbits_add_en(softbits_add_en),
-    .softbits_add_index(softbits_add_index),
+    .softbits_read_rank(softbits_read_rank),
+    .softbits_add_rank(softbits_add_rank),
     .softbits_add_llr(softbits_add_llr),
     .softbits_all_zero(softbits_all_zero)
   );
@@ -292,9 +294,11 @@ module chindwin_pbch #(
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
     .scan_en(scan_en),
+    .mode(mode),
     .clear(softbits_clear),
     .add_en(softbits_add_en),
-    .add_index(softbits_add_index),
+    .read_rank(softbits_read_rank),
+    .add_rank(softbits_add_rank),
     .add_llr(softbits_add_llr),
     .read_step(softbits_read_step),
     .read_bits(softbits_read_bits),

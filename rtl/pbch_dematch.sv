@@ -21,7 +21,8 @@ module pbch_dematch (
   input  logic [63:0]     dematch_read_data,
   output logic            softbits_clear,
   output logic [3:0]      softbits_add_en,
-  output logic [3:0][7:0] softbits_add_index,
+  output logic [3:0][7:0] softbits_read_rank,
+  output logic [3:0][7:0] softbits_add_rank,
   output logic [3:0][3:0] softbits_add_llr,
   input  logic            softbits_all_zero
 );
@@ -30,39 +31,8 @@ module pbch_dematch (
 
   localparam int WORDS_LTEM = BITS_PER_SEGMENT_LTEM / 4;
   localparam int WORDS_NBIOT = BITS_PER_SEGMENT_NBIOT / 4;
-  localparam int RANKS_LTEM = 3 * K_LTEM;
-  localparam int RANKS_NBIOT = 3 * K_NBIOT;
   localparam int DRAIN_CYCLES = 6;
 
-  // Build the rank-to-index table of one code block length
-  function automatic logic [RANKS_NBIOT-1:0][7:0] rank_table(input int code_bits);
-    logic [RANKS_NBIOT-1:0][7:0] table_entries;
-    logic [4:0]                  reversed;
-    int                          dummies;
-    int                          rank;
-    int                          matrix_entry;
-    table_entries = '0;
-    dummies = 64 - code_bits;
-    rank = 0;
-    for (int stream = 0; stream < 3; stream++) begin
-      for (int column = 0; column < 32; column++) begin
-        for (int row = 0; row < 2; row++) begin
-          for (int bit_index = 0; bit_index < 5; bit_index++) begin
-            reversed[bit_index] = column[4 - bit_index];
-          end
-          matrix_entry = 32 * row + int'({reversed[4:1], ~reversed[0]});
-          if (matrix_entry >= dummies) begin
-            table_entries[rank] = 8'(3 * (matrix_entry - dummies) + stream);
-            rank++;
-          end
-        end
-      end
-    end
-    return table_entries;
-  endfunction
-
-  localparam logic [RANKS_NBIOT-1:0][7:0] INDEX_LTEM = rank_table(K_LTEM);
-  localparam logic [RANKS_NBIOT-1:0][7:0] INDEX_NBIOT = rank_table(K_NBIOT);
 
   logic            clk_gated;
   logic            busy;
@@ -86,13 +56,13 @@ module pbch_dematch (
   logic [8:0]      next_base;
   logic [7:0]      next_rank_base;
   logic [3:0]      gold_bits;
-  logic [3:0][7:0] lane_index;
+  logic [3:0][7:0] lane_rank;
   logic            stage1_read;
   logic [3:0]      stage1_gold;
-  logic [3:0][7:0] stage1_index;
+  logic [7:0]      stage1_rank_base;
   logic            stage2_read;
   logic [3:0]      stage2_gold;
-  logic [3:0][7:0] stage2_index;
+  logic [3:0][7:0] stage2_rank;
   logic [3:0][3:0] lane_llr;
 
   // Clock the unit from the start to the done pulse
@@ -259,19 +229,16 @@ module pbch_dematch (
     .sequence_bits(gold_bits)
   );
 
-  // Map the four ranks to soft-bit indices
+  // Find the rank of each lane, wrapping at the end of the circular buffer
+  // The soft-bit array maps ranks to its entries.
   always_comb begin
     logic [7:0] rank;
     for (int lane = 0; lane < 4; lane++) begin
-      rank = rank_base + 8'(lane);
+      rank = stage1_rank_base + 8'(lane);
       if (rank > last_rank) begin
         rank = rank - last_rank - 8'd1;
       end
-      if (mode == MODE_NBIOT) begin
-        lane_index[lane] = INDEX_NBIOT[rank];
-      end else begin
-        lane_index[lane] = INDEX_LTEM[rank];
-      end
+      lane_rank[lane] = rank;
     end
   end
 
@@ -280,17 +247,17 @@ module pbch_dematch (
     if (!rst_n) begin
       stage1_read <= 1'b0;
       stage1_gold <= 4'd0;
-      stage1_index <= '0;
+      stage1_rank_base <= 8'd0;
       stage2_read <= 1'b0;
       stage2_gold <= 4'd0;
-      stage2_index <= '0;
+      stage2_rank <= '0;
     end else begin
       stage1_read <= walking & dematch_read_en;
       stage1_gold <= gold_bits;
-      stage1_index <= lane_index;
+      stage1_rank_base <= rank_base;
       stage2_read <= stage1_read;
       stage2_gold <= stage1_gold;
-      stage2_index <= stage1_index;
+      stage2_rank <= lane_rank;
     end
   end
 
@@ -313,15 +280,18 @@ module pbch_dematch (
     end
   end
 
+  // Give the soft-bit array the ranks of the next requests, for its early read
+  assign softbits_read_rank = stage2_rank;
+
   // Register the accumulate requests
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       softbits_add_en <= 4'd0;
-      softbits_add_index <= '0;
+      softbits_add_rank <= '0;
       softbits_add_llr <= '0;
     end else begin
       softbits_add_en <= {4{stage2_read}};
-      softbits_add_index <= stage2_index;
+      softbits_add_rank <= stage2_rank;
       softbits_add_llr <= lane_llr;
     end
   end
@@ -332,6 +302,17 @@ module pbch_dematch (
       no_signal <= 1'b0;
     end else if (busy & ~walking & ~waiting & ~done & (drain_count == 3'd0)) begin
       no_signal <= softbits_all_zero;
+    end
+  end
+
+  // Assertions; synthesis ignores them
+  // The last accumulate request comes at least three cycles before the no-signal
+  // flag is taken (one write and two reduction stages), and none follows until the
+  // next start, so the flag and trellis step 0 see every write of the hypothesis.
+  always_ff @(posedge clk) begin
+    if (rst_n && (!busy || done || (!walking && !waiting && drain_count <= 3'd2))) begin
+      assert (softbits_add_en == 4'd0)
+        else $error("dematch: an accumulate request too close to the no-signal flag or after done");
     end
   end
 

@@ -4,95 +4,187 @@ module pbch_softbits (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
+  input  logic            mode,
   input  logic            clear,
+  input  logic [3:0][7:0] read_rank,
   input  logic [3:0]      add_en,
-  input  logic [3:0][7:0] add_index,
+  input  logic [3:0][7:0] add_rank,
   input  logic [3:0][3:0] add_llr,
   input  logic [5:0]      read_step,
   output logic [2:0][7:0] read_bits,
   output logic            all_zero
 );
 
-  localparam int ENTRIES = 150;
+  import pbch_pkg::*;
+
   localparam int STEPS = ENTRIES / 3;
   localparam int GROUP = 10;
   localparam int GROUPS = ENTRIES / GROUP;
+  localparam int SLOTS_NBIOT = RANKS_NBIOT / 2;
+  localparam int SLOTS_LTEM = RANKS_LTEM / 4;
+  localparam int BOUND_LTEM = 112;
+  localparam int BOUND_NBIOT = 77;
+  localparam logic [ENTRIES-1:0][7:0] INDEX_LTEM = rank_table(K_LTEM);
+  localparam logic [ENTRIES-1:0][7:0] INDEX_NBIOT = rank_table(K_NBIOT);
+  localparam logic [ENTRIES-1:0][7:0] RANK_LTEM = entry_table(K_LTEM);
+  localparam logic [ENTRIES-1:0][7:0] RANK_NBIOT = entry_table(K_NBIOT);
 
-  logic                   clk_gated;
-  logic [ENTRIES-1:0][7:0] entry;
-  logic [STEPS-1:0][2:0][7:0] step_entries;
-  logic [GROUPS-1:0]      group_nonzero;
-  logic [3:0][15:0]       index_high;
-  logic [3:0][15:0]       index_low;
+  logic [ENTRIES-1:0][7:0]                 entry;
+  logic [3:0][7:0]                         lane_high;
+  logic [3:0][15:0]                        lane_low_nbiot;
+  logic [3:0][7:0]                         lane_low_ltem;
+  logic [3:0][SLOTS_NBIOT-1:0][7:0]        view_nbiot;
+  logic [3:0][SLOTS_LTEM-1:0][7:0]         view_ltem;
+  logic [3:0][7:0]                         lane_next;
+  logic [3:0][7:0]                         lane_read;
+  logic [3:0][7:0]                         lane_sum;
+  logic [STEPS-1:0][2:0][7:0]              step_entries;
+  logic [GROUPS-1:0]                       group_nonzero;
 
-  // Clock the entries only on a clear or an add
-  clock_gate u_gate (
-    .clk(clk),
-    .enable(clear | (|add_en)),
-    .test_enable(scan_en),
-    .gated_clk(clk_gated)
-  );
-
-  // Predecode each port index in two halves
-  for (genvar port = 0; port < 4; port++) begin : g_decode
+  // Predecode each lane's rank: bits 7:5 shared, bits 4:1 for NB-IoT, bits 4:2 for LTE-M
+  for (genvar lane = 0; lane < 4; lane++) begin : g_decode
     always_comb begin
+      for (int value = 0; value < 8; value++) begin
+        lane_high[lane][value] = add_en[lane] & (add_rank[lane][7:5] == 3'(value));
+        lane_low_ltem[lane][value] = add_rank[lane][4:2] == 3'(value);
+      end
       for (int value = 0; value < 16; value++) begin
-        index_high[port][value] = add_en[port] & (add_index[port][7:4] == 4'(value));
-        index_low[port][value] = add_index[port][3:0] == 4'(value);
+        lane_low_nbiot[lane][value] = add_rank[lane][4:1] == 4'(value);
       end
     end
   end
 
-  // Accumulate into each entry
-  // Indices of one cycle are distinct, so at most one port hits an entry and an OR selects its LLR.
-  for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
-    logic [3:0]        hit;
-    logic [3:0]        selected;
-    logic signed [8:0] sum;
-    logic [7:0]        saturated;
+  // Read and add in each lane
+  // Lane p takes circular position 4w+p, so it sees only the LTE-M ranks p, p+4, ...
+  // and, since 150 is 2 modulo 4, only the NB-IoT ranks of the parity of p. Its
+  // select covers those ranks alone.
+  // The select reads one cycle early, from the rank of the next request, to keep it
+  // out of the add-and-write loop. This is safe because one entry is revisited
+  // only 30 or more cycles later, and the clear comes at least three cycles before
+  // the first request.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [1:0][7:0] mode_read;
 
-    // Select the LLR of the port that hits
-    always_comb begin
-      selected = 4'd0;
-      for (int port = 0; port < 4; port++) begin
-        hit[port] = index_high[port][j / 16] & index_low[port][j % 16];
-        selected = selected | (hit[port] ? add_llr[port] : 4'd0);
-      end
+    for (genvar slot = 0; slot < SLOTS_NBIOT; slot++) begin : g_view_nbiot
+      assign view_nbiot[lane][slot] = entry[INDEX_NBIOT[2 * slot + lane % 2]];
+    end
+    for (genvar slot = 0; slot < SLOTS_LTEM; slot++) begin : g_view_ltem
+      assign view_ltem[lane][slot] = entry[INDEX_LTEM[4 * slot + lane]];
     end
 
-    // Add and saturate to [-127, 127]
-    assign sum = $signed({entry[j][7], entry[j]}) + $signed({{5{selected[3]}}, selected});
+    select_tree #(.INPUTS(SLOTS_LTEM), .SELECT_BITS(5)) u_select_ltem (
+      .data(view_ltem[lane]),
+      .select(read_rank[lane][6:2]),
+      .result(mode_read[MODE_LTEM])
+    );
 
-    always_comb begin
-      if (sum > 9'sd127) begin
-        saturated = 8'sd127;
-      end else if (sum < -9'sd127) begin
-        saturated = -8'sd127;
+    select_tree #(.INPUTS(SLOTS_NBIOT), .SELECT_BITS(7)) u_select_nbiot (
+      .data(view_nbiot[lane]),
+      .select(read_rank[lane][7:1]),
+      .result(mode_read[MODE_NBIOT])
+    );
+
+    select_tree #(.INPUTS(2), .SELECT_BITS(1)) u_select_mode (
+      .data(mode_read),
+      .select(mode),
+      .result(lane_next[lane])
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_read[lane] <= 8'd0;
       end else begin
-        saturated = sum[7:0];
+        lane_read[lane] <= lane_next[lane];
       end
     end
 
-    // Store the entry, clear first
-    always_ff @(posedge clk_gated or negedge rst_n) begin
+    // Add without saturation, since no sum leaves [-112, 112]
+    // The sums are 0 during a clear.
+    assign lane_sum[lane] = clear ? 8'd0 : lane_read[lane] + {{4{add_llr[lane][3]}}, add_llr[lane]};
+  end
+
+  // Store each entry behind its own clock gate
+  for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
+    // Lanes that can address the entry: two in NB-IoT, one in LTE-M
+    localparam int RANK_N = int'(RANK_NBIOT[j]);
+    localparam int LANE_N = RANK_N % 2;
+    localparam int SLOT_N = RANK_N / 2;
+    localparam bit USED_L = j < RANKS_LTEM;
+    localparam int RANK_L = USED_L ? int'(RANK_LTEM[j]) : 0;
+    localparam int LANE_L = RANK_L % 4;
+    localparam int SLOT_L = RANK_L / 4;
+
+    logic       hit_low;
+    logic       hit_high;
+    logic       hit_ltem;
+    logic       write;
+    logic       clk_entry;
+    logic [7:0] write_data;
+
+    assign hit_low = lane_high[LANE_N][SLOT_N / 16] & lane_low_nbiot[LANE_N][SLOT_N % 16];
+    assign hit_high = lane_high[LANE_N + 2][SLOT_N / 16] & lane_low_nbiot[LANE_N + 2][SLOT_N % 16];
+    if (USED_L) begin : g_ltem
+      assign hit_ltem = lane_high[LANE_L][SLOT_L / 8] & lane_low_ltem[LANE_L][SLOT_L % 8];
+    end else begin : g_nbiot_only
+      assign hit_ltem = 1'b0;
+    end
+
+    assign write = (mode == MODE_NBIOT) ? (hit_low | hit_high) : hit_ltem;
+
+    // Take the sum of the lane that hits
+    // A clear writes 0, since every lane's sum is 0 then.
+    if (!USED_L) begin : g_select_nbiot
+      select_tree #(.INPUTS(2), .SELECT_BITS(1)) u_select (
+        .data({lane_sum[LANE_N], lane_sum[LANE_N + 2]}),
+        .select(hit_low),
+        .result(write_data)
+      );
+    end else if (LANE_L % 2 == LANE_N) begin : g_select_shared
+      select_tree #(.INPUTS(2), .SELECT_BITS(1)) u_select (
+        .data({lane_sum[LANE_N], lane_sum[LANE_N + 2]}),
+        .select((mode == MODE_NBIOT) ? hit_low : (LANE_L == LANE_N)),
+        .result(write_data)
+      );
+    end else begin : g_select_three
+      select_tree #(.INPUTS(4), .SELECT_BITS(2)) u_select (
+        .data({lane_sum[LANE_N], lane_sum[LANE_N + 2], lane_sum[LANE_L], lane_sum[LANE_L]}),
+        .select({mode, hit_low}),
+        .result(write_data)
+      );
+    end
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(clear | write),
+      .test_enable(scan_en),
+      .gated_clk(clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge rst_n) begin
       if (!rst_n) begin
         entry[j] <= 8'd0;
-      end else if (clear) begin
-        entry[j] <= 8'd0;
       end else begin
-        entry[j] <= saturated;
+        entry[j] <= write_data;
       end
     end
   end
 
   // Register the three entries of one trellis step
+  logic [2:0][7:0] step_read;
+
   assign step_entries = entry;
+
+  select_tree #(.INPUTS(STEPS), .SELECT_BITS(6), .WIDTH(24)) u_select_step (
+    .data(step_entries),
+    .select(read_step),
+    .result(step_read)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bits <= '0;
     end else if (read_step < 6'(STEPS)) begin
-      read_bits <= step_entries[read_step];
+      read_bits <= step_read;
     end else begin
       read_bits <= '0;
     end
@@ -114,6 +206,46 @@ module pbch_softbits (
       all_zero <= 1'b1;
     end else begin
       all_zero <= ~(|group_nonzero);
+    end
+  end
+
+  // Assertions; synthesis ignores them
+  // The early read of each request equals the entry of its rank in the request's
+  // cycle, and the entry holds the sum in the next cycle, so every later read,
+  // trellis step 0 included, sees every write.
+  logic [3:0][7:0] lane_entry;
+  logic [3:0][8:0] lane_wide_sum;
+  int              bound;
+
+  assign bound = (mode == MODE_NBIOT) ? BOUND_NBIOT : BOUND_LTEM;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_entry[lane] = (mode == MODE_NBIOT) ? INDEX_NBIOT[add_rank[lane]] : INDEX_LTEM[add_rank[lane]];
+      lane_wide_sum[lane] = {lane_read[lane][7], lane_read[lane]} + {{5{add_llr[lane][3]}}, add_llr[lane]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rst_n && add_en[lane] && !clear) begin
+        assert (lane_read[lane] == entry[lane_entry[lane]])
+          else $error("softbits: lane %0d read a stale or wrong entry", lane);
+        assert ($signed(lane_wide_sum[lane]) <= bound && $signed(lane_wide_sum[lane]) >= -bound)
+          else $error("softbits: lane %0d sum %0d leaves [-%0d, %0d]", lane, $signed(lane_wide_sum[lane]), bound, bound);
+      end
+      if (rst_n && $past(rst_n) && $past(add_en[lane]) && !$past(clear)) begin
+        assert (entry[$past(lane_entry[lane])] == $past(lane_sum[lane]))
+          else $error("softbits: the write of lane %0d is not visible in the next cycle", lane);
+      end
+    end
+    if (rst_n) begin
+      assert (!(clear && add_en != 4'd0))
+        else $error("softbits: a clear and a request in one cycle");
+    end
+    if (rst_n && $past(rst_n) && $past(clear)) begin
+      assert (entry == '0)
+        else $error("softbits: an entry is not 0 after a clear");
     end
   end
 
