@@ -60,7 +60,7 @@ puts [format "check_floorplan: placed utilization %.1f%% (fill cells aside), for
 
 # Outline figures
 # The die, the core, each memory's place and orientation and the pin spans
-# are release 1.0's figures (flow/outline.tcl); the placed design must match
+# are the fixed figures of flow/outline.tcl; the placed design must match
 # them to the database unit.
 source flow/outline.tcl
 proc to_dbu {block values} {

@@ -16,7 +16,7 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
 # Take the outline from its figures
-# flow/outline.tcl holds release 1.0's die, core, memory places and pin
+# flow/outline.tcl holds the die, core, memory places and pin
 # spans. The instance area only sets the utilization, which the floorplan
 # check holds to 47% +- 3.
 source flow/outline.tcl
