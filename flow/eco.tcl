@@ -584,16 +584,21 @@ set cells_before [cell_snapshot]
 global_route -start_incremental
 set moved_clock_buffers [move_slow_clock_leaves 0.17]
 
-# The placement estimate goes under the extraction
+# The global route's estimate goes under the extraction
 # Each net keeps its extracted parasitics until an edit changes its pins, and
-# is then estimated again from the placement. Without the estimate, a net that
-# the repair made had pin capacitance only: in the first round on routing 3
-# repair_design gave a gate-enable net of 0.39 pF, spread over 730 um, a
-# sg13g2_buf_1 (fanout34214, 2.46 ns of slew at the slow corner). The estimate
+# is then estimated again from its incremental global route. Without an
+# estimate, a net that the repair made had pin capacitance only: in the first
+# round on routing 3 repair_design gave a gate-enable net of 0.39 pF, spread
+# over 730 um, a sg13g2_buf_1 (fanout34214, 2.46 ns of slew at the slow
+# corner). A placement estimate runs straight across a decision memory, whose
+# blockage covers Metal1 to Metal4: in the first round of build H two
+# sg13g2_buf_1 north of u_decision0.u_macro (fanout34636 and fanout34635) were
+# estimated at 0.12 and 0.07 pF for loads south of it, were routed round its
+# west end at 0.24 and 0.17 pF, and left setup at -1.10 ns. The estimate
 # follows the clock moves, since the resizer refuses to start on nets that an
 # edit left without a new estimate (EST-0104); the moved leaf nets keep their
 # extracted parasitics until they are routed again.
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 read_corner_spefs $reports/before.spef
 unset_case_analysis $test_ports
 repair_design -slew_margin 10 -cap_margin 10
