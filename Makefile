@@ -6,7 +6,7 @@ CONFIG := signoff/chindwin_pbch.toml
 NUM_THREADS ?= 4
 export NUM_THREADS
 
-.PHONY: all model-test cases cases-check bench assertions reset-check scan-shift clock-tree scan-shift-east clock-tree-east power-sources handoff early check-floorplan check-final ci signoff clean
+.PHONY: all model-test cases cases-check bench assertions reset-check scan-shift clock-tree scan-shift-east clock-tree-east power-sources power-estimate handoff early check-floorplan check-final ci signoff clean
 
 all: flow-place
 
@@ -68,6 +68,13 @@ clock-tree: build/flow/final/chindwin_pbch.odb
 # Supply feed points for the drop analysis, from the power grid
 power-sources: build/flow/pdn/pdn.odb
 	openroad -no_init -no_splash -exit flow/power_sources.tcl
+
+# Power on the global routes at the workload's activity
+# DB, RTL_ROOT and OUT choose another database, testbench folder and output,
+# and SPEF an extraction in place of the global routes.
+DB ?= build/flow/grt/grt.odb
+power-estimate: $(DB)
+	DB=$(DB) flow/power_estimate.sh
 
 # Floorplan, layer and chain checks on the final database
 check-final: build/flow/final/chindwin_pbch.odb
