@@ -707,9 +707,10 @@ instances.
      - the rest of each row's width, the south channels holding the symbol
        pins and the clock pins
    * - ACS region
-     - 1,000 um by 631.7 um, centred between ``u_decision1`` and ``u_decision2``
-     - about three times the array's cell area, grown north and south until its
-       members fill at most half of it (``flow/floorplan.tcl``)
+     - 1,000 um by 678.0 um, centred between ``u_decision1`` and ``u_decision2``
+     - the ACS units with their metric, tag, end-state and decision write
+       registers, grown north and south until they fill at most half of it
+       (``flow/floorplan.tcl``)
 
 In release 1.0.1 the east end past the stack held almost no logic over 380 um:
 the placer keeps the list unit under ``u_decision0`` and beside the stack, and

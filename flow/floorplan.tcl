@@ -153,7 +153,13 @@ foreach unit {u_softbuf1 u_decision2 u_decision3} {
 # core (608, on Metal3 and Metal5). The whole loop is
 # fenced now, and the fence grows north and south until the members fill at
 # most half of it.
-set acs_patterns {u_viterbi[./]*acs* u_viterbi.g_unit* u_viterbi.g_store_shared* u_viterbi.end_state* u_viterbi.unit_metric*}
+# The decision write registers, which take every unit's decision and metric
+# difference each step, join the fence too. Left outside it, the first
+# placement of release 1.1's outline put them up to 1.8 mm east of their units,
+# toward the decision memories, and 38 of them missed setup by up to 1.44 ns
+# at placement; from inside the fence their next stage is a register-to-register
+# path to the list unit's write registers beside the memories.
+set acs_patterns {u_viterbi[./]*acs* u_viterbi.g_unit* u_viterbi.g_store_shared* u_viterbi.end_state* u_viterbi.unit_metric* u_viterbi.decision_write_* u_viterbi.g_write_shared*}
 set acs_members {}
 foreach pattern $acs_patterns {
   lappend acs_members {*}[unit_instances $pattern]
