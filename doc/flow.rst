@@ -37,7 +37,8 @@ rerun a later stage alone.
      - clock gates split by location, reset tree, clock trees
    * - ``make repair``
      - ``flow/repair.tcl``
-     - design, setup and hold repair after the tree
+     - design, setup and hold repair after the tree; rebuffer chains removed and
+       setup repaired again
    * - ``make grt``
      - ``flow/grt.tcl``
      - global routes, design, setup and hold repair on them
@@ -264,11 +265,15 @@ cut layer's resistance from the kit's technology LEF (20 ohm for Via1 to
 Via4, where the platform's RC script sets 2), extracts with the platform's
 rules, and reads the result at the slow corner with 12% more capacitance and
 at the fast corner with 12% less, which are the RC corners of the sign-off
-timing. Before the repair, the extraction is read again over a placement estimate,
-so that a net keeps its extracted parasitics until an edit changes its pins
-and is then estimated again; without it, the first eco round of routing 3 saw the nets that its own
-repair made with pin capacitance only, and drove a 0.39 pF gate-enable net
-with a sg13g2_buf_1. With the fill removed and the global router following the edits, the
+timing. Before the repair, the extraction is read again over an estimate from
+the incremental global route, so that a net keeps its extracted parasitics
+until an edit changes its pins and is then estimated again; without it, the
+first eco round of routing 3 saw the nets that its own repair made with pin
+capacitance only, and drove a 0.39 pF gate-enable net with a sg13g2_buf_1. A
+placement estimate there ran straight across a decision memory: in build H's
+first round two fanout buffers north of ``u_decision0`` were sized for 0.12
+and 0.07 pF and routed round the memory at 0.24 and 0.17 pF
+(``runs/2026-12-27-eco-buffers-probe.rst``). With the fill removed and the global router following the edits, the
 stage moves a clock leaf buffer whose sinks see more than 0.17 ns of slew at
 the slow corner to the middle of its sinks, repairs design rules with 10% of
 slew and capacitance margin, setup with 0.05 ns and hold with 0.05 ns of

@@ -83,10 +83,10 @@ $(FLOW_BUILD)/stitch/stitch.odb: $(FLOW_BUILD)/place/place.odb $(call stamp,flow
 $(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/stitch/stitch.odb $(call stamp,flow/cts.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,cts)
 
-$(FLOW_BUILD)/repair/repair.odb: $(FLOW_BUILD)/cts/cts.odb $(call stamp,flow/repair.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/repair/repair.odb: $(FLOW_BUILD)/cts/cts.odb $(call stamp,flow/repair.tcl flow/rebuffer_chains.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,repair)
 
-$(FLOW_BUILD)/grt/grt.odb: $(FLOW_BUILD)/repair/repair.odb $(call stamp,flow/grt.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+$(FLOW_BUILD)/grt/grt.odb: $(FLOW_BUILD)/repair/repair.odb $(call stamp,flow/grt.tcl flow/rebuffer_chains.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 	$(call run_openroad,grt)
 
 $(FLOW_BUILD)/antenna/antenna.odb: $(FLOW_BUILD)/grt/grt.odb $(call stamp,flow/antenna.tcl) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)

@@ -61,6 +61,24 @@ join_acs_region
 detailed_placement
 route_globally grt "after the timing repair" $reports/congestion_timing.rpt -end_incremental
 
+# Remove chains of rebuffers and repair setup again
+# Release 1.1's fourth run ended this stage at -0.232 ns, with 489 rebuffers,
+# 95 of them driven by another. A probe on its database took out the 97
+# chained ones and repaired setup again: +0.057 ns, TNS 0, worst hold
+# +0.048 ns, and no overflow.
+source flow/rebuffer_chains.tcl
+remove_rebuffer_chains grt
+global_route -start_incremental
+join_acs_region
+detailed_placement
+route_globally grt "after the chains" $reports/congestion_chains.rpt -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.1 -max_utilization 70 -repair_tns 100 -max_iterations 400
+join_acs_region
+detailed_placement
+route_globally grt "after the second setup repair" $reports/congestion_second.rpt -end_incremental
+
 # Report on the repaired global routes
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \

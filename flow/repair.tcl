@@ -35,6 +35,21 @@ repair_timing -setup -setup_margin 0.1 -max_utilization 70 -repair_tns 100 -max_
 join_acs_region
 detailed_placement
 estimate_parasitics -placement
+
+# Remove chains of rebuffers and repair setup again
+# On release 1.1's first outline the setup repair left -0.19 ns, with 117
+# rebuffers in chains, up to ten in a row on one ACS metric path (1.1 ns). A
+# probe on that database took the chains out (-0.13 ns) and repaired again to
+# +0.09 ns.
+source flow/rebuffer_chains.tcl
+remove_rebuffer_chains repair
+join_acs_region
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -max_utilization 70 -repair_tns 100 -max_iterations 400 -verbose
+join_acs_region
+detailed_placement
+estimate_parasitics -placement
 set test_ports [get_ports {scan_en}]
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -verbose
