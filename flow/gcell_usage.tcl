@@ -129,3 +129,18 @@ foreach bin [lsort -integer [dict keys $histogram]] {
   lappend counts "$bin-[expr {$bin + 4}]: [dict get $histogram $bin]"
 }
 puts "gcell_usage: edges by usage: [join $counts {, }]"
+
+# Write every edge's usage for a map, if asked
+if {[info exists ::env(GCELL_CSV)]} {
+  set handle [open $::env(GCELL_CSV) w]
+  puts $handle "row,column,x_um,y_um,nets"
+  for {set r $row0} {$r <= $row1} {incr r} {
+    for {set c $col0} {$c < $col1} {incr c} {
+      set nets [expr {[info exists usage($r,$c)] ? $usage($r,$c) : 0}]
+      puts $handle [format "%d,%d,%.2f,%.2f,%d" [expr {$r - $row0}] [expr {$c - $col0}] \
+        [expr {[lindex $xs [expr {$c + 1}]] / double($dbu)}] [expr {[lindex $ys $r] / double($dbu)}] $nets]
+    }
+  }
+  close $handle
+  puts "gcell_usage: wrote $::env(GCELL_CSV)"
+}
