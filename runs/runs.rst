@@ -399,3 +399,53 @@ report at placement. The records beside this file give the cause and fix.
      - 0 markers after detailed routing
      - not reported
      - 2026-12-26-build-h.rst
+   * - release 1.1, run 1: select inside the one-cycle loop, 8 threads
+     - before 14f3d00 (not committed)
+     - placement (stopped)
+     - -1.558 (placement)
+     - -1,348
+     - not read
+     - not routed
+     - not reached
+     - about 1,295,000 at the floorplan
+     - 2026-12-27-release-1.1-grt.rst
+   * - release 1.1, run 2: commit 7aca57e, 8 threads
+     - 14f3d00
+     - global routing (stopped)
+     - -1.435 (placement); -1.65 (repair stage)
+     - -17.9 (placement)
+     - not read
+     - 37 extra iterations in the first global route
+     - not reached
+     - 1,298,794 at the floorplan
+     - 2026-12-27-release-1.1-grt.rst
+   * - release 1.1, run 3: decision write registers fenced, 6 threads
+     - 14f3d00
+     - global routing stage
+     - -0.327 (global routing stage)
+     - -5.975
+     - +0.050
+     - 0 in every global route
+     - not reached
+     - 1,298,794 at the floorplan
+     - 2026-12-27-release-1.1-grt.rst
+   * - release 1.1, run 4: rebuffer chains removed at the repair stage, 6 threads
+     - 14f3d00
+     - global routing stage
+     - -0.232 (global routing stage)
+     - -2.053
+     - +0.050
+     - 0 in every global route
+     - not reached
+     - 1,298,794 at the floorplan
+     - 2026-12-27-release-1.1-grt.rst
+   * - release 1.1, run 5: commit dada199, 6 threads
+     - 14f3d00
+     - global routing stage
+     - +0.079 (global routing stage)
+     - 0
+     - +0.050
+     - 0 in every global route
+     - not reached
+     - 1,298,794 at the floorplan
+     - 2026-12-27-release-1.1-grt.rst
