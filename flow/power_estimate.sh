@@ -75,13 +75,14 @@ EOF
 # Build the simulation
 # The netlist has no delays, so the activity has no glitches. Verilator's own
 # optimizations are off (-O0): with SAIF tracing they stopped with an internal
-# fault (V3Localize) on release 1.1's netlist. The C++ is still compiled at -O1.
+# fault (V3Localize) on release 1.1's netlist. That model is large, and its C++
+# is compiled at -O0 too: at -O1 one file alone took over 30 minutes.
 step=$SECONDS
 echo "power_estimate: building the gate-level simulation"
 verilator --binary --timing --trace-saif --timescale 1ns/1ps -DFUNCTIONAL \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
   --x-initial unique --x-assign unique -O0 -j "$NUM_THREADS" \
-  -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O1 \
+  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
   --output-split 20000 --output-split-cfuncs 1000 --output-split-ctrace 1000 \
   --Mdir "$out/obj" -o simulation \
   "$out/trace.vlt" "$out/cells.v" flow/power_slgcp.sv $sram_models "$out/netlist.sv" \

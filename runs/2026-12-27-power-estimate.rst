@@ -238,3 +238,21 @@ Not established
 * Any corner but the typical one.
 * The figure for release 1.1. The script has not yet run on its database.
 * A check of the flip-flops' clock-pin power by another method.
+
+Release 1.1
+-----------
+
+On release 1.1's global-routing database (run 5 of
+``runs/2026-12-27-release-1.1-grt.rst``) Verilator stopped with an internal
+fault (V3Localize, "AstVarRef not under function") whenever tracing was on,
+also with localize, DFG, inlining, deduplication or life analysis turned off
+one at a time. Without tracing, or with its own optimizations off (``-O0``),
+it verilates. The script therefore verilates at ``-O0`` and compiles the C++ at
+-O0; at -O1 one file of that model alone took over 30 minutes. The release 1.1
+simulation was built by hand with that command (37 minutes), then run with the
+script's steps: the bench passed with search 5,820 and hypothesis 829 cycles,
+and the power step read 51.73 mW for the block, 3.89 mW for the soft-bit
+array's cells with 0.10 mW in buffers named after its gated clocks, and
+28.24 mW for the clock network, with 208,876 of 211,467 pins (98.77%) carrying
+the simulated activity. On build H's database the figures were the same with
+and without localize; they were not repeated at -O0.

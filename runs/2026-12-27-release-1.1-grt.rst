@@ -242,16 +242,66 @@ and beside the stack:
 Power estimate
 --------------
 
-``make power-estimate`` (``runs/2026-12-27-power-estimate.rst``) on build H's
-global-routing database read 49.65 mW for the block, 2.30 mW for the soft-bit
-array's cells (with 2.07 mW more in its 279 clock buffers) and 29.95 mW for the
-clock network, at the typical corner and the workload's activity. On run 5's
-database the gate-level simulation did not build at first: Verilator stopped
-with an internal fault (V3Localize) whenever tracing was on, with its default
-optimizations and with each of six single optimizations turned off. With its
-own optimizations off (``-O0``) it verilates, and the C++ compile of that model
-takes over half an hour on this machine; its figures follow in this record
-when it ends.
+``make power-estimate`` (``runs/2026-12-27-power-estimate.rst``) gives power
+at the typical corner and the workload's activity, from a zero-delay
+gate-level simulation of the database's netlist under the locked bench, on
+the global routes' parasitics. It ran on build H's global-routing database
+(release 1.0.1) and on run 5's. On run 5's netlist Verilator stopped with an
+internal fault (V3Localize) whenever tracing was on, with its default
+optimizations and with localize, DFG, inlining, deduplication or life
+analysis turned off, so its own optimizations are off (``-O0``) and the C++ is
+compiled at -O0 (commit of this record). That simulation was built by hand
+with the script's command and those flags (37 minutes) and run with the
+script's steps (16.5 minutes of simulation, 1 minute of power). On build H's
+database the figures were the same with and without localize (49.645 mW);
+build H's were not repeated at -O0. The bench passed on both netlists with
+the RTL's cycle counts (search 5,820, hypothesis 829).
+
+.. list-table:: Power on the global routes, typical corner, workload (mW)
+   :header-rows: 1
+
+   * - part
+     - release 1.0.1 (build H)
+     - release 1.1 (run 5)
+   * - block
+     - 49.65
+     - 51.73
+   * - soft-bit array cells (``u_softbits``)
+     - 2.30
+     - 3.89
+   * - its own clock buffers
+     - 2.07 (279)
+     - 0.10 (450 cells named after its gated clocks)
+   * - soft-bit array with its clock buffers
+     - 4.37
+     - 3.99
+   * - clock network (clock group and flip-flop clock pins)
+     - 29.95
+     - 28.24
+   * - dematcher
+     - 1.38
+     - 0.94
+   * - cells outside the units: clock buffers, repair and delay buffers
+     - 25.24
+     - 26.12
+
+The array's own power fell by only 0.38 mW, and the block's rose by 2.08 mW.
+Inside the array the flip-flops still take 1.67 mW (1.78 mW before): each
+entry's data pin follows the lane sums, which change every cycle of the walk,
+though its clock runs only when the entry is written. The 2,824 select cells
+take 1.72 mW, since the lanes read every cycle of the walk and the step read
+every trellis step, and the 150 clock gates 0.33 mW, each clocked every cycle.
+Release 1.0.1's 22,000 adder and select cells took 0.42 mW, because only the
+four addressed entries' inputs changed in a cycle. Outside the array, the
+repair buffers (``place*``, +0.72 mW), the tree's delay buffers at the root
+(``delaybuf*``, +0.60 mW), fanout buffers (+0.32 mW) and rebuffers (+0.20 mW)
+grew more than the array's clock buffers shrank.
+
+Build H's estimate was 1.68 mW above its signed-off 47.96 mW. Scaled alike,
+run 5 would sign off near 50 mW, above the 46.76 mW that the signed-off figure
+of release 1.1 must stay under. This is an estimate before routing, eco and
+sign-off, but as it stands the change does not meet its power goal, and the
+causes above are where the next part must look.
 
 What was not run
 ----------------
