@@ -100,10 +100,12 @@ synthesis buffers removed and tie cells split: 1,298,794 um2 (release 1.0.1:
 Runs
 ----
 
-Each run used a copy of the working tree equal to the commit named, with
-``build/`` under ``/var/cache``, on this machine beside other work. Runs 4 and
-5 began from run 3's database after the clock tree (their inputs up to that
-stage were unchanged), and the thread count was pinned in each run.
+Each run used a copy of the working tree with ``build/`` under
+``/var/cache``, on this machine beside other work, with its thread count
+pinned. Runs 2, 3 and 5 used the flow of commits 7aca57e, 7ce6fed and dada199;
+run 1 the RTL before the early read, and run 4 commit 7ce6fed with the repair
+stage's chain removal written inline. Runs 4 and 5 began from run 3's database
+after the clock tree, whose inputs they did not change.
 
 Run 1 (the RTL with the lanes' selects inside the one-cycle loop, 8 threads)
 was stopped after placement. Placement ended at WNS -1.558 ns and TNS
@@ -133,9 +135,10 @@ setup again: +0.094 ns, TNS 0. The repair stage now does the same
 (``flow/repair.tcl``).
 
 Run 4 (6 threads) restarted run 3's build at the repair stage with that
-change. The repair stage ended at +0.11 ns, as build H's had, but the global
-routes took the worst slack to -1.119 ns before their repair (build H:
--0.413 ns), and the repair ended at -0.232 ns (TNS -2.053 ns) on 59
+change. The repair stage ended at +0.11 ns, as build H's had. The first
+global route read -0.65 ns (build H: -0.67 ns), but the design repair on the
+global routes left -1.119 ns for the setup repair (build H: -0.413 ns), and the
+setup repair ended at -0.232 ns (TNS -2.053 ns) on 59
 endpoints, the worst the end-state search's group select
 (``u_viterbi.search_select[0]`` to ``u_viterbi.lane_registered[113]``) through a
 ``sg13g2_nand4_1`` at 0.121 pF and 2.29 ns. That repair had added about 200
