@@ -270,8 +270,8 @@ mutants and passes only if each mutant stops on its assertion.
        (``make scan-shift``, ``make scan-capture``; a gate whose test enable is
        tied high stops the capture test); the fall of ``scan_en`` is not timed
    * - R11-13
-     - The flag catches only an exactly empty window; one weak LLR can still give
-       the all-zero word and a match.
+     - The flag catches only a hypothesis whose entries are all exactly 0; one
+       weak LLR can still give the all-zero word and a match.
      - minor
      - The specification states the limit; the function is unchanged.
      - none; a directed case is not in the locked bench

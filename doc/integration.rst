@@ -44,6 +44,9 @@ constraints without driving cells, so that your own drivers are counted once.
 Pins
 ----
 
+The pin spans and the die in this section are those of release 1.0.1, the
+released design.
+
 .. list-table:: Pin sides
    :header-rows: 1
 
@@ -71,10 +74,9 @@ Pins
      - as the base
      - Metal3
 
-The spans are the outline's (``flow/outline.tcl``); in the release 1.0.1 run
-(build H, ``runs/2026-12-26-build-h.rst``) the pins stand at x = 805.9 to
-923.5 um (symbol port, base), y = 12.2 to 73.9 um (symbol port, east),
-x = 2,896.3 to 3,013.9 um (result port), x = 1,729.9 and 1,732.3 um
+In the release 1.0.1 run (build H, ``runs/2026-12-26-build-h.rst``) the pins
+stand at x = 805.9 to 923.5 um (symbol port, base), y = 12.2 to 73.9 um (symbol
+port, east), x = 2,896.3 to 3,013.9 um (result port), x = 1,729.9 and 1,732.3 um
 (``clk_core``, ``rst_core_n``) and y = 295.7 to 373.4 um (west pins), as the
 pin order files of that run's hand-off views give them. Buses keep their bit
 order along each edge. The exact order and offsets are in the pin order file
@@ -126,8 +128,8 @@ the strength of sg13g2_buf_2; outputs are timed into 20 fF.
      - 35% (2.56 ns)
      - 45% (3.29 ns)
    * - ``res_ready``
-     - 40%
-     - 40%
+     - 35% (2.56 ns)
+     - 35% (2.56 ns)
    * - ring ports
      - 40% of the ring period
      - 40% of the ring period
@@ -269,8 +271,12 @@ N repetitions of REs of amplitude a after rotation and rounding (a is about one
 sixteenth of the input amplitude), a shift near log2(N * a / 8) serves.
 
 While the dematcher reads the soft buffers, ``sym_ready`` is low, so the stream
-pauses for about 400 to 480 cycles per hypothesis. Start a search after the last RE
-of the window has been taken.
+pauses once per hypothesis. A hypothesis that takes the older group of the window
+(the whole window when it puts segment 0 in the oldest slot) pauses it for
+the whole walk of the TTI, about 400 cycles (NB-IoT) or 480 cycles (LTE-M). One
+that takes the newer group pauses it for about 50 cycles (NB-IoT) or 120 cycles
+(LTE-M) per segment of its group, 200 to 350 or 240 to 360 cycles.
+Send the START write after the last RE of the window has been taken.
 
 Reading the result
 ------------------

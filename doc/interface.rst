@@ -306,7 +306,7 @@ Registers
      - [15:0] free for software
 
 Reads of other addresses return 0, and writes to them or to read-only fields have no
-effect. CONFIG bits [15:8] and CELL_ID bits [15:9] read 0. An oldest slot of S or
+effect. Bits that the table does not list read 0. An oldest slot of S or
 more in LTE-M is taken modulo 4.
 
 Refused writes
@@ -337,7 +337,9 @@ Order where requests meet
    * - accumulate and dematch on a soft buffer
      - the dematcher has priority; the accumulator finishes the buffer accesses it
        has started, and beats still in the rotation pipeline are written after the
-       dematch phase; a search reads every word as it stands at its first read
+       dematch phase; each dematch phase reads every word as it stands at its
+       read, so a beat taken between the dematch phases of a search, or still in
+       the rotation pipeline when one begins, reaches only the later hypotheses
    * - START during a search
      - accepted and pending; the core captures it when the search ends, with the
        shadow configuration copied at the accepted write
@@ -370,7 +372,9 @@ cycles after releasing ``rst_ring_n`` before it sends a packet.
 Throughput figures
 ------------------
 
-Both figures are measured at the ports in ``clk_core`` cycles.
+Both figures are measured at the ports in ``clk_core`` cycles. The limits on them,
+in the design specification (section "Throughput"), apply with ``res_ready`` held
+high.
 
 - ``search_cycles`` counts from the first cycle of the search in which ``sym_ready``
   is low for the first dematch phase to the first cycle in which ``res_valid`` is high

@@ -193,7 +193,7 @@ Descrambling
 ~~~~~~~~~~~~
 
 The scrambling sequence is the Gold sequence of TS 36.211, section 7.2, with
-``Nc = 1600`` and ``c_init`` equal to the configured cell identity (0 to 503):
+``Nc = 1600`` and ``c_init`` equal to CELL_ID as written (0 to 511):
 
 - ``x1(0) = 1``, ``x1(n) = 0`` for n = 1 to 30, ``x1(n+31) = x1(n+3) xor x1(n)``
 - ``x2(n) = bit n of c_init`` for n = 0 to 30,
@@ -236,8 +236,9 @@ all-zero MIB is still found, because its soft bits are not 0. The flag and the T
 travel with their hypothesis: the sequencer takes them at the dematcher's done and
 copies them when the Viterbi decoder starts that hypothesis and again when the list
 unit starts it, so a later dematch never overwrites them, however long the result
-port stalls. Only an exactly empty window is flagged. A window whose only
-signal is one weak LLR can still decode to the all-zero word and match.
+port stalls. Only a hypothesis whose entries are all exactly 0 is flagged. A
+window whose only signal is one weak LLR can still decode to the all-zero word and
+match.
 
 Soft-bit array
 --------------
@@ -570,14 +571,17 @@ each reset synchronizer passes its reset input straight through.
      - the other domain
    * - rst_core_n
      - aborts the search, empties every pipeline, clears the port slices
-       (``sym_ready`` and ``res_valid`` low) and the phase, and sets every soft-bit
-       entry to 0 and the all-zero flag to 1; soft-buffer and decision contents
-       are kept but are not valid
+       (``sym_ready`` and ``res_valid`` low), the phase and the overwrite flag, and
+       sets every soft-bit entry to 0 and the all-zero flag to 1; soft-buffer and
+       decision contents are kept but are not valid
      - the ring station drops a pending start, shows the core in reset in STATUS
        and refuses writes of CTRL, CONFIG and CELL_ID with the error bit
    * - rst_ring_n
-     - clears every register of the station, drops a pending start and forwards
-       nothing; beats after the release are discarded until an idle cycle
+     - clears every register of the station, drops a pending start that the core
+       has not yet captured and forwards nothing; beats after the release are
+       discarded until an idle cycle; a start that the core captures before the
+       reset reaches it runs in full with the written configuration, and STATUS[0]
+       shows it
      - a running search continues with the configuration it captured; the core
        clears its acknowledge and starts nothing new until the station raises a
        new start
